@@ -312,12 +312,13 @@ Remodulation and residual
 Gradient term
    For each reference r and tap j the term is csgn(e) x conj(R_r(k-j)), that is
    ``s_re x Rr + s_im x Ri`` for the real part and ``s_im x Rr - s_re x Ri``
-   for the imaginary part. Each part is exact in Q2.14.
+   for the imaginary part. Each part is kept exactly, on the Q2.14 grid. Only
+   +2.0, from two parts at -1.0, lies outside Q2.14.
 
 Group accumulator
    There is one accumulator for each part of each term, 4 x TAPS in all. At the
-   first bin of a group (k mod 16 = 0) it takes the term. At every other bin it
-   takes the saturated sum of itself and the term. At the group's last bin
+   first bin of a group (k mod 16 = 0) it takes the term saturated to Q2.14.
+   At every other bin it takes the saturated sum of itself and the exact term. At the group's last bin
    (k mod 16 = 15), or at the symbol's last bin, the group total is added with
    saturation to the group's word in the gradient store. A symbol with
    adaptation disabled adds nothing to the store.
@@ -390,7 +391,8 @@ Registers
 ---------
 
 Registers are 32 bits wide, at byte addresses that are multiples of 4. Writes
-honour ``s_axil_wstrb``. Unlisted addresses read as zero and ignore writes.
+honour ``s_axil_wstrb``. Unlisted addresses, including those that are not
+multiples of 4, read as zero and ignore writes.
 Every response is OKAY. The block takes one write (address and data together)
 and one read at a time.
 
@@ -431,7 +433,7 @@ and one read at a time.
    * - 0x14
      - ``STATUS``
      - RO, W1C
-     - 0x1
+     - live
      - 0 ``CORE_BUSY`` (core in reset or clearing), 1 ``SWEEP`` (a sweep
        runs), 2 ``FRAMING`` (sticky, write 1 to clear)
    * - 0x18
@@ -461,9 +463,11 @@ and one read at a time.
      - 0
      - lane n of the word. Lanes from 2 x ``TAPS`` on read as zero
 
-``STATUS.CORE_BUSY`` and ``SWEEP`` follow the core within two ``axil_clk``
-cycles. ``SYMBOLS``, ``SWEEPS`` and ``FRAMING`` count or record events of the
-core and are cleared only by ``axil_rst_n``.
+``STATUS.CORE_BUSY`` and ``SWEEP`` show the core's state when the read is
+taken, so ``STATUS`` reads 0x1 while the core is in reset or clearing. An event
+that meets a write clearing ``FRAMING`` in one cycle leaves the bit set.
+``SYMBOLS``, ``SWEEPS`` and ``FRAMING`` count or record events of the core and
+are cleared only by ``axil_rst_n``.
 
 Indirect access
 ---------------
@@ -472,9 +476,11 @@ Software writes ``IND_ADDR`` and, for a write, ``IND_DATA0`` to ``IND_DATA5``,
 then writes ``IND_CTRL`` with ``START`` set and ``WRITE`` giving the direction.
 ``BUSY`` is then set and ``DONE`` and ``ERROR`` cleared. When the access ends,
 ``BUSY`` falls and ``DONE`` is set, and a read has loaded the word into
-``IND_DATA0`` to ``IND_DATA5``. While ``BUSY`` is set, writes to ``IND_ADDR``,
-``IND_CTRL`` and the data registers are ignored. An access to sub-band 3 ends
-at once with ``ERROR`` and touches no macro.
+``IND_DATA0`` to ``IND_DATA5``. An access that fails also ends this way, with
+``ERROR`` set as well, so software that polls ``DONE`` never waits forever.
+While ``BUSY`` is set, writes to ``IND_ADDR``, ``IND_CTRL`` and the data
+registers are ignored. An access to sub-band 3 ends at once with ``ERROR`` and
+touches no macro.
 
 The core carries out an indirect access only while no symbol is in progress
 and no sweep or clear runs. It closes the port for the access and, after any

@@ -13,3 +13,6 @@ sdc = ["constraints/rutland_jdc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rutland_jdc_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"

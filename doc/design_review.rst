@@ -1,0 +1,183 @@
+Rutland-JDC design review
+=========================
+
+The plan was reviewed twice against the requirements alone, by working
+concrete cases through it. Every finding below was fixed in the plan before the
+RTL was written, and each names the testbench run or flow run that covers it.
+The runs are described in the verification plan, section Runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - At update interval 1 the stream prefetched sub-band 0, group 0 during
+       the last group of a symbol, before the sweep rewrote it, so the first
+       16 bins of the next symbol used weights from before the update.
+     - high
+     - Sub-band 0, group 0 is loaded for the next symbol through the bypass
+       when the sweep writes it, and the port stays closed until then.
+     - runs collision and workload
+   * - O2
+     - Gates that closed between sweeps and between accesses lost the
+       end-of-symbol events and the completion of an indirect access, so no
+       second sweep ran at interval 4 and a polling host hung.
+     - high
+     - Each gate's enable contains every event that its registers take.
+     - run interval4
+   * - O3
+     - A truncating step shift turned +1.5 LSB into 0 and -2 LSB into -1, so
+       weights could only fall.
+     - medium
+     - The shift rounds half up.
+     - run steps, model self-checks
+   * - O4
+     - An accumulator fed one sign-selected part cannot move a weight whose
+       reference is purely imaginary.
+     - medium
+     - Each accumulator takes both parts of csgn(e) x conj(R), formed one rank
+       ahead of the loop.
+     - run review
+   * - O5
+     - Bin 0 took its k-1 tap from the last bin of the previous symbol.
+     - low
+     - Taps before a symbol's first bin are zero in the canceller and in the
+       gradient.
+     - run review
+   * - L1
+     - With the register file's gate closed, ``axil_rst_n`` left registers at
+       random values, and a channel count of 0 or 7 reached the core.
+     - high
+     - Every gate's enable contains its domain's reset, and the channel count
+       is clamped in the core.
+     - runs resets and channels, gate-level simulation from random starts
+   * - L2
+     - A core reset at bin 5,000 left group 56's weights in the canceller for
+       the next symbol, and ``m_out_tlast`` was unknown after reset.
+     - high
+     - A core reset clears the weight registers and taps, the clear ends by
+       loading sub-band 0, group 0, and ``m_out_tlast`` is gated with
+       ``m_out_tvalid``.
+     - run resets, four-state reset simulation
+   * - L3
+     - A sweep write landed in a cycle whose read data belonged to the stream,
+       so word 5 received W6 plus the update of group 5.
+     - high
+     - The sweep registers both read words and writes in a later cycle. An
+       early symbol waits at the port until sub-band 0, group 0 is written.
+     - run collision
+   * - L4
+     - A host write 20 cycles after a core reset was acknowledged and then
+       zeroed by the clear.
+     - medium
+     - The clear goes first and host accesses wait for it.
+     - runs resets and reset_timing
+   * - L5
+     - A last-bin flag at the wrong count, a missing one, or a channel count
+       of 7 shifted groups, lost the partial group or gave sub-band 3.
+     - medium
+     - ``s_bin_tlast`` closes the symbol and flushes the partial group, bins
+       past the count are dropped, both set the framing error, and the count
+       is clamped.
+     - runs framing and channels
+   * - B1
+     - A combinational path from ``axil_rst_n`` to the AXI4-Lite READY
+       outputs had -30 ps, and ``rst_n`` to ``s_bin_tready`` 70 ps.
+     - high
+     - Each reset is captured by one port register, and every READY comes
+       from a register.
+     - port timing in ``func`` at SS, run reset_timing
+   * - B2
+     - The cell and area figures did not add up, and at three taps the six
+       wide macros no longer fit in one row.
+     - medium
+     - Area counts scan flops, the tap count is set at the first synthesis,
+       and the three-tap floorplan splits the macros between the south and
+       north edges.
+     - first synthesis and placement record
+   * - B3
+     - Feeding the grid along every M9 strap hid the drop from bump to cell.
+     - medium
+     - The IR analysis takes its sources at a 50 um bump pitch on the M9
+       straps.
+     - sign-off IR run
+   * - B4
+     - SRAM read data to SRAM write data in one cycle left about 40 ps.
+     - medium
+     - The sweep and the gradient store register the read word and write a
+       cycle later.
+     - accumulator and bypass path report at SS
+   * - B5
+     - About 500 register-file flops on one chain broke the 400-flop limit.
+     - low
+     - The chain count follows the flop count, with two chains on
+       ``axil_clk``.
+     - scan shift simulation through every chain
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At update interval 1 with the next symbol waiting, a reload of sub-band
+       0, group 0 at the end of the sweep, about 2,300 cycles later, would
+       overwrite the next-group register while the stream is near group 143.
+     - high
+     - There is no reload at the end of the sweep. Sub-band 0, group 0 enters
+       the next-group register through the bypass when the sweep writes it.
+     - run collision, which checks every group of back-to-back symbols
+   * - S2
+     - The two clock ports are fed separately by the chip, and skew between
+       them was neither limited nor budgeted, so a crossing with 5 ps of hold
+       slack fails with 40 ps of skew.
+     - high
+     - At most 20 ps of skew between the ports, added to the setup and hold
+       uncertainty of every path between the clocks, and a check at the top.
+     - functional-mode constraints, integration notes
+   * - S3
+     - E and H had no binary point, and E in Q1.15 cannot exceed one, so a
+       channel with H = 0.5 could not be equalized. The constellation levels
+       were not given.
+     - high
+     - E is Q4.12, H is Q2.14, and the levels on each axis are the odd
+       multiples of 2^-c.
+     - model self-checks, run saturation
+   * - S4
+     - After a reset followed by host writes, or after an early symbol end,
+       the next-group register held zero or a later group for the first 16
+       bins of the next symbol.
+     - high
+     - Sub-band 0, group 0 is reloaded at every symbol close and after every
+       host write, with the port closed until it is held.
+     - run review
+   * - S5
+     - A step change written during symbol n took effect on most groups of
+       the sweep after symbol n when symbol n+1 arrived early.
+     - medium
+     - The sweep copies the steps of the symbol that made it due and holds
+       them until it ends.
+     - run review
+   * - S6
+     - A register reset while an indirect write waited in the core could let
+       the write complete with default values or answer a later read.
+     - medium
+     - A register reset cancels an access that has not reached its SRAM and
+       discards the completion of one that has. Its minimum length covers
+       that completion.
+     - runs host and reset_timing

@@ -1,0 +1,204 @@
+Rutland-JDC implementation plan
+===============================
+
+Rutland-JDC is the upstream joint distortion canceller of one RF leg of a
+DOCSIS 4.0 full-duplex node. It takes the 12,288 bins of each OFDMA symbol from
+the FFT and equalizer block, subtracts the leakage of the leg's own downstream
+signal, equalizes and slices every bin, and passes the result to the demapper.
+The cancelling weights are learnt with a sign-error LMS rule, one set of
+weights for each group of 16 bins. The block is one flat hard macro on ASAP7 at
+1.0 GHz, and the chip places it four times.
+
+What is seen at the ports and registers is defined in the interface
+specification. This plan describes how the block is built: its pipeline,
+memories, clocking, floorplan and the budgets behind them.
+
+Data flow
+---------
+
+Bins arrive at one per cycle on the 160-bit stream input. The core pipeline has
+twelve register ranks from the input port to the output port, and its latency
+is exactly 12 cycles for every bin, because grant timing downstream counts on
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Work
+   * - 1
+     - input register, bin counter, group and sub-band index, framing
+   * - 2 to 4
+     - reference delay line, weighted products W x R for two references and
+       every tap, carry-save sum
+   * - 5
+     - round, subtract from Y, saturate (cancelled bin Z)
+   * - 6 to 8
+     - equalize X = E x Z, round, saturate
+   * - 9
+     - slice to the decision D
+   * - 10 to 12
+     - pack and register the output word
+
+The gradient path leaves the main pipeline after rank 9 and has no latency
+bound. It forms S = H x D over two ranks, takes the complex sign of the
+residual, and forms the two-part gradient term of each lane one rank ahead of
+the group accumulators. The references reach the accumulators through their own
+delay registers, so that R of bins k to k-2 meet e of bin k. At the end of each
+group the totals are added into the gradient store, and after every U symbols
+the update sequencer sweeps all 768 groups.
+
+Memories
+--------
+
+Each 192 MHz sub-band has one weight macro and one gradient macro, six in all.
+At three taps a word holds six complex Q2.14 values (192 bits), so the macros
+are ``fakeram7_256x256`` (33.25 x 84 um). At one or two taps the 128-bit
+``fakeram_256x128`` (16.72 x 84 um) is used. Every macro sits behind the SRAM
+wrapper and its own port arbiter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - User
+     - Weight macro
+     - Gradient macro
+   * - stream
+     - one prefetch read a group
+     - one read and one write a group
+   * - update sweep
+     - read, then write
+     - read, then clear
+   * - clear after core reset
+     - 256 writes of zero
+     - 256 writes of zero
+   * - host (indirect access)
+     - read or write, between symbols
+     - read or write, between symbols
+
+The priority on every macro is clear, stream, sweep, host. The sweep visits
+one sub-band at a time at three cycles a group, 2,304 cycles in all, against
+the 7,712 cycles that separate symbols in ordinary operation. Since the stream
+takes 16 cycles a group, a sweep that starts ahead of the stream stays ahead,
+and its writes reach each word before the stream reads it. A read and a write
+of one word in one cycle form one access whose read returns the write data.
+This bypass carries the update of sub-band 0, group 0 into the next-group
+register, so that the port can reopen about 25 cycles after the last bin of a
+symbol whose update is due.
+
+No path runs from SRAM read data to SRAM write data in one cycle. The macro's
+timing view is typical only, with 218 ps from clock to output (240 ps with the
+10% derate that its single view needs), and the macros of one sub-band can be
+120 um apart, so read words are registered before any addition.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 ns) runs the whole core and the sample bus. ``axil_clk`` (2.0 ns)
+runs the register file. The chip divides both from one source, so they are
+timed as one synchronous family with no synchronizers. The register file sends
+levels that change only at ``axil_clk`` edges, and the core sends events as
+pulses two ``clk`` cycles long, each of which covers exactly one ``axil_clk``
+edge. Indirect accesses use a four-phase handshake of levels.
+
+The clock ports are fed separately by the chip, so their skew is limited to
+20 ps. The constraints add those 20 ps to the uncertainty of every path
+between the two clocks, in both directions (30 + 20 ps for setup and
+8 + 20 ps for hold).
+
+Each reset is captured by one port register, and every internal reset and
+every READY gating is driven from it. The scan flops have no reset pin, so
+every reset is synchronous and every clock gate's enable contains its
+domain's reset.
+
+Clock gates (``ICGx1_ASAP7_75t_L`` behind the clock-gate wrapper, with
+``scan_en`` as test enable) stop the datapath ranks without a valid bin, the
+sequencer between sweeps and clears, and the register file between accesses.
+Each enable also contains every event that its registers must take.
+
+The SRAM clock pins join the register tree rather than a separate macro tree,
+so that the macros and the flops that talk to them are balanced. Registers on
+port paths must arrive within 30 ps of the tree's mean.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Inside, after 30 ps uncertainty
+   * - bin input to rank 1, ``s_bin_tready`` out
+     - 400 ps
+     - 570 ps
+   * - output register to ``m_out_*``
+     - 450 ps
+     - 520 ps
+   * - ``dac_in`` to stage one, stage two to ``dac_out``
+     - 500 ps
+     - 470 ps
+   * - AXI4-Lite and ``axil_rst_n`` on ``axil_clk``
+     - 1000 ps
+     - 970 ps
+   * - ``rst_n`` to its port register
+     - 500 ps
+     - 470 ps
+
+The single-cycle loops set the clock. Each group accumulator adds its term to
+itself, saturates and restarts at the group boundary in one cycle, and the
+sweep's write data reaches the next-group weight register through the bypass
+in one cycle. With 5% OCV and 30 ps of uncertainty, about 900 ps remain for
+clock to output, the 16-bit saturating add, the restart select and setup,
+which the accumulators meet with margin. The sample bus has a whole cycle
+between its stages, which is enough to cross the die once on M5 and M7.
+
+Scan and test
+-------------
+
+Every flop is a scan flop (``SDFHx1`` and its sizes), put in after the
+floorplan so that it is present from the first placement. Chains are stitched
+by location after global placement, with one clock to a chain and at most 400
+flops a chain: chains 0 to 21 on ``clk`` and 22 and 23 on ``axil_clk``. Scan
+inputs are on the west edge and scan outputs on the east. Shift runs at
+100 MHz, with ``scan_en`` held at one by case analysis in the ``shift`` mode.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as it is high, sized for 54%
+utilization by cells and macros together. Pins are placed as the chip's data
+flow requires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - bin input, scan inputs
+   * - east
+     - result output, scan outputs
+   * - north
+     - AXI4-Lite, clocks and resets at the west end, ``dac_in`` across the rest
+       in bit order
+   * - south
+     - ``dac_out``, each bit at the x of ``dac_in`` of the same index
+
+At three taps the weight macros stand along the south edge from the west and
+the gradient macros along the north edge from the east. Pairs are mirrored so
+that their pin edges face a shared channel and their backs abut, and each
+pin-facing channel leaves room for the hold buffers that the macros' 50 ps hold
+time needs. The update sequencer and the bypass sit between the two groups,
+the datapath runs west to east in the band between the macro rows, and the
+accumulators sit near the gradient macros. Sample stage one is a band under the
+north macros and stage two a band above the south macros, and the bus runs
+north to south on M5 and M7 over the macros, which block only M1 to M4.
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps over the core and the macros, and M8 and M9 straps that are the block's
+supply pins. The macros' M4 supply pins are joined by the M5 straps.
+
+Static IR drop must stay within 3% of each rail with every SRAM counted at
+4 mW. The chip feeds the block through its M9 straps from bumps at a 50 um
+pitch, so the analysis takes its sources there rather than along every strap.
