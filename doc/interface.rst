@@ -379,9 +379,9 @@ A symbol closes at the first of these bins:
 Every closing bin gives an output with ``m_out_tlast`` high. After a symbol
 closes, and after the last dropped bin, ``s_bin_tready`` is low for at least one
 cycle. It rises again once sub-band 0, group 0 of the weight store, as it will
-be after any due update and host write, is held for the next symbol. In
-ordinary operation this takes a few cycles, or about 25 cycles when an update
-is due.
+be after any due update and host write, is held for the next symbol, and the
+closing group's gradient total has reached its macro. This takes about 20
+cycles after the closing bin, or about 25 when an update is due.
 
 The output word of a bin accepted at edge t is loaded into the output register
 at edge t+11, and the demapper samples it at edge t+12. The latency is exactly
