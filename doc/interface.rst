@@ -376,9 +376,11 @@ A symbol closes at the first of these bins:
   dropped until a bin with ``s_bin_tlast`` has been dropped. Each dropped bin
   sets the framing error. Dropped bins give no output.
 
-Every closing bin gives an output with ``m_out_tlast`` high. After a symbol
-closes, and after the last dropped bin, ``s_bin_tready`` is low for at least one
-cycle. It rises again once sub-band 0, group 0 of the weight store, as it will
+Every closing bin gives an output with ``m_out_tlast`` high. After a bin that
+carries ``s_bin_tlast`` is accepted, whether it closes the symbol or is the
+last dropped bin, ``s_bin_tready`` is low for at least one cycle. After bin N-1
+without ``s_bin_tlast`` it stays high, so that the following bins are accepted
+and dropped. It rises again once sub-band 0, group 0 of the weight store, as it will
 be after any due update and host write, is held for the next symbol, and the
 closing group's gradient total has reached its macro. This takes about 20
 cycles after the closing bin, or about 25 when an update is due.

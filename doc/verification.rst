@@ -52,3 +52,156 @@ except that output words are checked as they appear.
 
 ``rd`` and ``poll`` compare register contents, so the model computes ``DATA``
 for them, including the words read back through the indirect access.
+
+Runs
+----
+
+Each run is one set of plusargs. The testbench reads ``+test=NAME`` and
+carries out ``tests/cases/NAME.txt``, except for ``reset_timing``, whose
+stimulus and expected results are built into the testbench. With
+``+axil_gaps`` every AXI4-Lite write offers its address and data in different
+cycles, in either order, and ``BREADY`` and ``RREADY`` are held low for one to
+three cycles after the response appears. The clock period comes from
+``+period_ns`` (1.0 ns when absent), and ``axil_clk`` runs at twice that
+period with its rising edges on those of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Plusargs
+     - What the run covers
+     - Rule or review item
+   * - ``+test=workload``
+     - Three full symbols at six channels and update interval 1 with ordinary
+       gaps, the sweeps between them, then store words and counters. Gives
+       the throughput figure.
+     - Stream protocol, Update sweep, O1
+   * - ``+test=collision``
+     - Three full symbols at update interval 1, each offered in the first
+       cycle that the port allows, so that every sweep meets the stream.
+     - Meeting points, Timing independence, O1, L3, S1
+   * - ``+test=channels``
+     - One symbol at each ``CHANNELS`` value from 0 to 7, and the store words
+       around the last active group.
+     - Registers (``CHANNELS``), L1, L5
+   * - ``+test=saturation``
+     - Every number format at its end codes, saturated accumulators and
+       gradient words, and a sweep at steps 0 and 15.
+     - Number formats, Processing of one bin, S3
+   * - ``+test=framing``
+     - ``s_bin_tlast`` early, late and missing, with ``FRAMING`` read and
+       cleared after each.
+     - Stream protocol (closing bins), L5
+   * - ``+test=registers +axil_gaps``
+     - Reset values, every read-write bit, read-only and unlisted addresses,
+       write-one-to-clear, sub-band 3, with the handshakes spread out.
+     - Registers, Indirect access, L1
+   * - ``+test=interval4``
+     - Nine symbols at update interval 4 that make exactly two sweeps, with a
+       polled indirect read between symbols.
+     - Update sweep, O2
+   * - ``+test=steps``
+     - Gradient words of both signs swept at steps 0, 1 and 15.
+     - Update sweep (rounding), O3
+   * - ``+test=review``
+     - Purely real and purely imaginary references, a large reference on a
+       symbol's last bin, a ``STEP`` write with an update due, an early end
+       at interval 4, and a host write to sub-band 0, group 0.
+     - O4, O5, S4, S5
+   * - ``+test=resets``
+     - Core reset, register reset and both in mid-symbol, each followed by a
+       register read and a store access, and an indirect write started during
+       the clear.
+     - Resets, L1, L2, L4
+   * - ``+test=host +axil_gaps``
+     - An indirect write issued during a sweep and cancelled by a register
+       reset, then a write and a read that complete.
+     - Indirect access, Register reset alone, S6
+   * - ``+test=reset_timing``
+     - Resets at their minimum lengths in mid-traffic, resets in every cycle
+       of an indirect access, ``START`` with the core in reset, and accesses
+       just after a core reset and at the end of the clear. See below.
+     - Resets, Meeting points, B1, L4, S6
+
+The run ``reset_timing`` sends short symbols whose references are zero, so
+that the weights play no part and every output word follows from the
+equalizer and slicer rules alone. Codes 7 to 15 are not used. The run has four
+parts:
+
+* While bins and register writes and reads flow, each reset is applied alone
+  and then both together, at the minimum length. The bins keep being offered
+  through the reset, and a register access starts in the first
+  ``axil_clk`` cycle after a register reset ends. After a register reset,
+  ``STEP`` must read its reset value and ``CHANNELS`` 6.
+* An indirect write and an indirect read are timed once without a reset. The
+  reset is then started in every ``clk`` cycle (``rst_n``) or every
+  ``axil_clk`` cycle (``axil_rst_n``, both) from the edge that takes the
+  ``START`` write until a few cycles after ``DONE`` can be read. After a core
+  reset the access must end with ``DONE`` (a read returning the old word) or
+  with ``ERROR``, and the word then reads zero. After a register reset
+  ``IND_CTRL`` and ``IND_DATA0`` must read zero at once and 8 cycles later,
+  and the word must hold either its old or, for a write, its new value.
+  After both resets the registers read zero and the word reads zero.
+* ``START`` is written 8 cycles into a core reset, and the next read of
+  ``IND_CTRL`` must show ``ERROR`` with ``BUSY`` clear. The number of cycles
+  from the release until ``s_bin_tready`` rises is measured here.
+* A write and a read are started 1 and 2 cycles after a core reset is
+  released, and in each cycle from 10 cycles before to 2 cycles after the
+  port opened in the previous part. Each must complete with ``DONE``. The
+  write must stand after the clear, and the read must return zero.
+
+Checks
+------
+
+These checks run in every run, from the first edge at which the reset has
+acted, so that a start from random register contents is never judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Condition
+   * - Output words
+     - Every ``m_out_tvalid`` beat matches the head of the expected words, in
+       ``m_out_tdata`` and ``m_out_tlast``. A beat with no expected word fails.
+   * - Latency
+     - The demapper samples the word of a bin accepted at edge t at edge
+       t+12, never earlier or later.
+   * - Output sideband
+     - ``m_out_tlast`` is low whenever ``m_out_tvalid`` is low.
+   * - Ready after a bin
+     - ``s_bin_tready`` is low in the cycle after a closing bin or the last
+       dropped bin, and high in the cycle after any other bin of a symbol.
+   * - Core reset
+     - ``s_bin_tready``, ``m_out_tvalid`` and ``m_out_tlast`` are low from the
+       edge after ``rst_n`` is sampled low until it is sampled high, and
+       ``s_bin_tready`` stays low for 256 cycles after that, the length of the
+       clear. A bin accepted at edge t is lost when ``rst_n`` was sampled low
+       at any edge from t-1 to t+10, and must then give no output.
+   * - Register reset
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the edge after
+       ``axil_rst_n`` is sampled low until the edge at which it is sampled
+       high.
+   * - AXI4-Lite responses
+     - ``BRESP`` and ``RRESP`` are OKAY. A response holds its VALID and data
+       while its READY is low. No write response comes before the address and
+       data are taken, and no read data before the address.
+   * - Sample bus
+     - ``dac_out`` equals the random ``dac_in`` of two cycles earlier, in every
+       cycle after the first two and through both resets.
+   * - Completion
+     - Every bin is taken within 40,000 cycles, every AXI4-Lite transaction
+       within 2,000 ``axil_clk`` cycles, and a run that passes 3,000,000
+       ``clk`` cycles fails (``+max_cycles`` changes this).
+   * - Case files
+     - A missing file, an unknown command, a malformed line and a file
+       without ``end`` each fail the run.
+
+A failure prints the case file and line (or the step of ``reset_timing``), the
+expected and the seen values, and ends the run with ``BENCH FAIL``. A run that
+passes prints ``FIGURE latency_cycles`` (the latency seen) and, where a whole
+symbol came out, ``FIGURE bins_per_cycle``, the output bins divided by the
+cycles from the first to the last output bin of each symbol.
