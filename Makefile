@@ -1,0 +1,84 @@
+NUM_CORES ?= 8
+TAPS ?= 3
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD ?= $(CURDIR)/build/rutland_jdc
+RESULTS := $(BUILD)/results
+STAMPS := $(BUILD)/stamps
+DESIGN_CONFIG := $(CURDIR)/flow/rutland_jdc/config.mk
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+SDC ?= $(CURDIR)/constraints/rutland_jdc_func.sdc
+
+# the platform overwrites DONT_USE_CELLS in its own config, so it is set here;
+# DFFHQx4 has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(BUILD) \
+	RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) TAPS=$(TAPS) SDC_FILE=$(abspath $(SDC)) VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
+
+SYNTH_INPUTS := $(RTL) $(SDC) $(DESIGN_CONFIG)
+FLOORPLAN_INPUTS := $(DESIGN_CONFIG) $(SDC) $(wildcard $(CURDIR)/flow/rutland_jdc/*.tcl) $(wildcard $(CURDIR)/flow/lib/*.tcl)
+PLACE_INPUTS := $(FLOORPLAN_INPUTS)
+
+# floorplan.tcl places the macros itself, so the flow's macro placer is
+# skipped; it also refuses the fixed sample bus registers (MPL-0050)
+FLOORPLAN_STEPS := $(ORFS) do-2_1_floorplan && \
+	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb && \
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# A stage runs when the hash of its inputs' content, settings and the stage
+# before it differs from the one kept at its last good run.
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { echo "$(TAPS) $(DONT_USE) $(RTL) $(SDC)"; cat $(2) $(3); } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(STAMPS)/$(1) && start=$$(date +%s) && \
+		$(4) && \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt && \
+		echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: all synth floorplan global-place place ci-flow checks check-floorplan picture clean
+
+all: place
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	@cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(STAMPS)/synth,$(FLOORPLAN_STEPS))
+
+global-place: floorplan
+	$(call stage,global-place,$(PLACE_INPUTS),$(STAMPS)/floorplan,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global-place
+	$(call stage,place,$(PLACE_INPUTS),$(STAMPS)/global-place,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+checks: global-place
+	@rm -f $(BUILD)/reports/checks.pass
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
+		CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(SDC)
+	@test -f $(BUILD)/reports/checks.pass || { echo "checks: FAILED"; exit 1; }
+
+check-floorplan: global-place
+	@rm -f $(BUILD)/reports/check_floorplan.pass
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_ODB=$(CHECK_ODB)
+	@test -f $(BUILD)/reports/check_floorplan.pass || { echo "check_floorplan: FAILED"; exit 1; }
+
+ci-flow: checks check-floorplan
+
+picture:
+	PICTURE_ODB=$(RESULTS)/$(if $(wildcard $(RESULTS)/3_place.odb),3_place.odb,3_3_place_gp.odb) \
+	PICTURE=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit $(CURDIR)/flow/lib/picture.tcl
+
+clean:
+	rm -rf $(BUILD)

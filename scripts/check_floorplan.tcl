@@ -1,0 +1,367 @@
+read_db $::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL $message"
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc overlaps {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+    [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+# legalize in memory, so that a globally placed database is judged as
+# the detailed placer will leave it
+detailed_placement
+
+# outline and utilization
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - 1.3) > 0.013} {
+  fail "outline: core is [format %.2f $aspect] times as wide as high, not 1.3"
+}
+
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um)" \
+  $utilization $cell_area $macro_area $core_width $core_height]
+if {abs($utilization - 54.0) > 3.0} {
+  fail [format "utilization %.1f%% is more than 3 points from 54%%" $utilization]
+}
+
+# keep-outs: every hard placement blockage that touches a macro stays empty
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach macro $macros {
+    if {[overlaps $box [$macro getBBox]]} {
+      lappend keepouts $box
+      break
+    }
+  }
+}
+if {[llength $keepouts] != [llength $macros]} {
+  fail "keep-outs: [llength $keepouts] for [llength $macros] macros"
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  foreach box $keepouts {
+    if {[overlaps [$inst getBBox] $box]} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "keep-out: [$inst getName] at ([um [[$inst getBBox] xMin]], [um [[$inst getBBox] yMin]])"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "keep-out: [expr {$intruders - 5}] more cells inside macro keep-outs"
+}
+
+# macros: weights on the south edge, gradients on the north edge, and every
+# pin edge facing a channel of at least 8 um
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  set orient [$macro getOrient]
+  if {[regexp -nocase {weight} $name] && [$box yMin] != [$core yMin]} {
+    fail "macro $name: weight store not on the south edge"
+  }
+  if {[regexp -nocase {grad} $name] && [$box yMax] != [$core yMax]} {
+    fail "macro $name: gradient store not on the north edge"
+  }
+  switch $orient {
+    R0 - MX { set pins west }
+    MY - R180 { set pins east }
+    default {
+      fail "macro $name: orientation $orient turns its pins off a vertical edge"
+      continue
+    }
+  }
+  set front [expr {$pins eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+  set facing ""
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $macro || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
+      continue
+    }
+    set gap [expr {$pins eq "west" ? [$box xMin] - [$other_box xMax] : [$other_box xMin] - [$box xMax]}]
+    if {$gap >= 0 && $gap < $front} {
+      set front $gap
+      set facing $other
+    }
+  }
+  if {[um $front] < 8.0} {
+    fail "macro $name: [format %.2f [um $front]] um in front of its $pins pins"
+  }
+  if {$facing ne ""} {
+    set other_pins [expr {[$facing getOrient] in {R0 MX} ? "west" : "east"}]
+    if {$other_pins eq $pins} {
+      fail "macro $name: its pins face the back of [$facing getName]"
+    }
+  }
+}
+
+# pins
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "pin $name: missing"
+    return ""
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    fail "pin $name: [llength $pins] shapes"
+    return ""
+  }
+  set boxes [[lindex $pins 0] getBoxes]
+  return [lindex $boxes 0]
+}
+
+set sides {
+  west {s_bin_* scan_in* scan_en}
+  east {m_out_* scan_out*}
+  north {clk axil_clk rst_n axil_rst_n s_axil_* dac_in*}
+  south {dac_out*}
+}
+set layer_number {M2 2 M3 3 M4 4 M5 5 M6 6 M7 7}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $name]
+  if {$box eq ""} {
+    continue
+  }
+  set layer [[$box getTechLayer] getName]
+  if {![dict exists $layer_number $layer]} {
+    fail "pin $name: on $layer, outside M2 to M7"
+  }
+  if {[string match dac_* $name] && $layer ni {M5 M7}} {
+    fail "pin $name: on $layer, not a vertical layer above the macros"
+  }
+  set side ""
+  dict for {edge patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set side $edge
+      }
+    }
+  }
+  set on [expr {
+    $side eq "west" ? [$box xMin] == [$die xMin] :
+    $side eq "east" ? [$box xMax] == [$die xMax] :
+    $side eq "north" ? [$box yMax] == [$die yMax] :
+    $side eq "south" ? [$box yMin] == [$die yMin] : 0}]
+  if {!$on} {
+    fail "pin $name: not on the ${side} edge"
+  }
+}
+
+set bus_west [$die xMax]
+set previous ""
+for {set bit 0} {$bit < 256} {incr bit} {
+  set in_box [pin_box "dac_in\[$bit\]"]
+  set out_box [pin_box "dac_out\[$bit\]"]
+  if {$in_box eq "" || $out_box eq ""} {
+    continue
+  }
+  set x [expr {([$in_box xMin] + [$in_box xMax]) / 2}]
+  set bus_west [expr {min($bus_west, $x)}]
+  if {$previous ne "" && $x <= $previous} {
+    fail "pin dac_in\[$bit\]: not east of dac_in\[[expr {$bit - 1}]\]"
+  }
+  set previous $x
+  set out_x [expr {([$out_box xMin] + [$out_box xMax]) / 2}]
+  if {$out_x != $x} {
+    fail "pin dac_out\[$bit\]: at x [um $out_x], dac_in\[$bit\] at [um $x]"
+  }
+  if {[[$out_box getTechLayer] getName] ne [[$in_box getTechLayer] getName]} {
+    fail "pin dac_out\[$bit\]: not on the layer of dac_in\[$bit\]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(clk|axil_clk|rst_n|axil_rst_n|s_axil_.*)$} $name]} {
+    set box [pin_box $name]
+    if {$box ne "" && [$box xMax] >= $bus_west} {
+      fail "pin $name: not west of the sample bus"
+    }
+  }
+}
+
+# routing layers in the flow's settings
+if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
+  fail "settings: signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
+}
+
+# scan chains
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        foreach term {CLK A} {
+          if {[$inst findITerm $term] ne "NULL"} {
+            set next [[$inst findITerm $term] getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# the scan inputs and the scan output reachable from a net through buffers
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set following {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          lappend found $bterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $iterm
+        } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend following [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $following
+  }
+  return $found
+}
+
+set chain_clocks {}
+set stitched {}
+for {set index 0} {$index < 24} {incr index} {
+  set expected [expr {$index < 22 ? "clk" : "axil_clk"}]
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "chain $index: scan_in\[$index\] drives nothing"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set ended 0
+  while {1} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      fail "chain $index: [llength $next] scan loads after $length flops"
+      break
+    }
+    set next [lindex $next 0]
+    if {[string match *dbBTerm* $next]} {
+      if {[$next getName] ne "scan_out\[$index\]"} {
+        fail "chain $index: ends on [$next getName]"
+      }
+      set ended 1
+      break
+    }
+    set flop [$next getInst]
+    if {[dict exists $stitched [$flop getName]]} {
+      fail "chain $index: [$flop getName] is on a chain twice"
+      break
+    }
+    dict set stitched [$flop getName] $index
+    incr length
+    set clock [clock_port [[$flop findITerm CLK] getNet]]
+    if {$clock ne $expected} {
+      fail "chain $index: [$flop getName] is clocked by '$clock', not $expected"
+    }
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      fail "chain $index: breaks at [$flop getName]"
+      break
+    }
+  }
+  if {$length > 400} {
+    fail "chain $index: $length flops, more than 400"
+  }
+  dict lappend chain_clocks $expected $length
+  puts "chain $index on $expected: $length flops"
+}
+dict for {clock lengths} $chain_clocks {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest - $shortest > 1} {
+    fail "chains on $clock: from $shortest to $longest flops, not balanced"
+  }
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] ne "BLOCK" &&
+      ![string match ICG* [[$inst getMaster] getName]]} {
+    incr flops
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      fail "scan: [$inst getName] is a [[$inst getMaster] getName], not a scan flop"
+    } elseif {![dict exists $stitched [$inst getName]]} {
+      fail "scan: [$inst getName] is on no chain"
+    }
+  }
+}
+puts "scan: [dict size $stitched] of $flops flops on chains"
+
+set report [open $::env(REPORTS_DIR)/check_floorplan.txt w]
+if {[llength $failures] == 0} {
+  puts $report "check_floorplan: pass"
+  close $report
+  close [open $::env(REPORTS_DIR)/check_floorplan.pass w]
+  puts "check_floorplan: pass"
+} else {
+  puts $report [join $failures \n]
+  close $report
+  puts "check_floorplan: [llength $failures] failed"
+  exit 1
+}
