@@ -38,12 +38,10 @@ module jdc_canceller #(
     function [17:0] partial;
         input [15:0] multiplicand;
         input [2:0]  digit;
-        reg   [17:0] magnitude;
         begin
-            magnitude = ({18{digit[0]}} & {{2{multiplicand[15]}}, multiplicand})
-                      | ({18{digit[1]}} & {multiplicand[15], multiplicand, 1'b0});
-            partial = magnitude ^ {18{digit[2]}};
-            partial[17] = ~partial[17];
+            partial = (({18{digit[0]}} & {{2{multiplicand[15]}}, multiplicand})
+                    | ({18{digit[1]}} & {multiplicand[15], multiplicand, 1'b0}))
+                    ^ {~digit[2], {17{digit[2]}}};
         end
     endfunction
 
@@ -51,10 +49,10 @@ module jdc_canceller #(
     function integer rows_after;
         input integer rows;
         input integer levels;
-        integer level;
+        integer step;
         begin
             rows_after = rows;
-            for (level = 0; level < levels; level = level + 1) begin
+            for (step = 0; step < levels; step = step + 1) begin
                 if (rows_after > 2) begin
                     rows_after = rows_after - rows_after / 3;
                 end
@@ -65,11 +63,11 @@ module jdc_canceller #(
     function integer rows_before;
         input integer rows;
         input integer levels;
-        integer level;
+        integer step;
         begin
             rows_before = 0;
-            for (level = 0; level < levels; level = level + 1) begin
-                rows_before = rows_before + rows_after(rows, level);
+            for (step = 0; step < levels; step = step + 1) begin
+                rows_before = rows_before + rows_after(rows, step);
             end
         end
     endfunction
@@ -120,7 +118,7 @@ module jdc_canceller #(
 
     genvar part;
     genvar product;
-    genvar level;
+    genvar stage;
     genvar group;
     generate
         for (part = 0; part < 2; part = part + 1) begin : tree
@@ -155,11 +153,11 @@ module jdc_canceller #(
             assign rows[WIDTH*7*PRODUCTS +: WIDTH] = {6'd0, ~received_r2[16*part+15], received_r2[16*part +: 15], 10'd0};
             assign rows[WIDTH*(7*PRODUCTS+1) +: WIDTH] = CONSTANT;
 
-            for (level = 0; level < LEVELS; level = level + 1) begin : compress
-                localparam INPUTS = rows_after(ROWS, level);
-                localparam OUTPUTS = rows_after(ROWS, level + 1);
-                localparam BASE = rows_before(ROWS, level);
-                localparam NEXT = rows_before(ROWS, level + 1);
+            for (stage = 0; stage < LEVELS; stage = stage + 1) begin : compress
+                localparam INPUTS = rows_after(ROWS, stage);
+                localparam OUTPUTS = rows_after(ROWS, stage + 1);
+                localparam BASE = rows_before(ROWS, stage);
+                localparam NEXT = rows_before(ROWS, stage + 1);
                 localparam REST = INPUTS % 3;
 
                 wire [WIDTH*OUTPUTS-1:0] result;
@@ -182,7 +180,7 @@ module jdc_canceller #(
                     assign result[WIDTH*2*(INPUTS/3) +: WIDTH*REST] = rows[WIDTH*(BASE+INPUTS-REST) +: WIDTH*REST];
                 end
 
-                if (level + 1 == SPLIT) begin : rank3
+                if (stage + 1 == SPLIT) begin : rank3
                     reg [WIDTH*OUTPUTS-1:0] held;
 
                     always @(posedge rank_clk[1]) begin
@@ -190,7 +188,7 @@ module jdc_canceller #(
                     end
 
                     assign rows[WIDTH*NEXT +: WIDTH*OUTPUTS] = held;
-                end else if (level + 1 == LEVELS) begin : rank4
+                end else if (stage + 1 == LEVELS) begin : rank4
                     reg [WIDTH*OUTPUTS-1:0] held;
 
                     always @(posedge rank_clk[2]) begin
