@@ -91,7 +91,10 @@ period with its rising edges on those of ``clk``.
      - Number formats, Processing of one bin, S3
    * - ``+test=framing``
      - ``s_bin_tlast`` early, late and missing, with ``FRAMING`` read and
-       cleared after each.
+       cleared after each. Early closes 0 to 4 bins after a group end in
+       sub-bands 0 and 1, so that two group totals meet on one gradient
+       macro, and closes at a group's bins 7 to 9 followed at once by the
+       next symbol, with distinct weights in the words around them.
      - Stream protocol (closing bins), L5
    * - ``+test=registers +axil_gaps``
      - Reset values, every read-write bit, read-only and unlisted addresses,
@@ -107,7 +110,9 @@ period with its rising edges on those of ``clk``.
    * - ``+test=review``
      - Purely real and purely imaginary references, a large reference on a
        symbol's last bin, a ``STEP`` write with an update due, an early end
-       at interval 4, and a host write to sub-band 0, group 0.
+       at interval 4, a host write to sub-band 0, group 0, and symbols with
+       adaptation disabled that must leave host-written gradient words
+       unchanged.
      - O4, O5, S4, S5
    * - ``+test=resets``
      - Core reset, register reset and both in mid-symbol, each followed by a

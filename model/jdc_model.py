@@ -154,7 +154,7 @@ def unpack_lane(data):
 
 
 class JdcModel:
-    def __init__(self, taps=3):
+    def __init__(self, taps=2):
         if taps not in (1, 2, 3):
             raise ValueError("TAPS must be 1, 2 or 3")
         self.taps = taps
@@ -330,6 +330,9 @@ class JdcModel:
                 self.dropping = False
             return None
         if not self.in_symbol:
+            # an access that waited for the previous symbol runs before this one
+            if self.access_pending and not self.clearing:
+                self._carry_out_access()
             self._open_symbol()
 
         k = self.position

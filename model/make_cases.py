@@ -407,7 +407,9 @@ def case_framing(taps):
     case = Case("framing", taps, [
         "s_bin_tlast at the wrong bin at update interval 1: early in group 250 of",
         "six channels, early at bin 3, 20 bins late, and missing so that the next",
-        "symbol is dropped, with FRAMING read and cleared after each"])
+        "symbol is dropped, with FRAMING read and cleared after each. Then early",
+        "ends 0 to 4 bins after a group end in sub-bands 0 and 1, and at bins 7,",
+        "8 and 9 of a group with the next symbol offered at once"])
     scene = Scene(505, taps)
     case.start()
     case.configure(channels=6, interval=0, step=0x0606, ctrl=0x3)
@@ -441,6 +443,48 @@ def case_framing(taps):
     case.drain()
     case.rd(STATUS, 0x4)
     case.store_read(WEIGHTS, 0, 127)
+    case.counters()
+
+    rng = random.Random(506)
+
+    def quiet(k):
+        return ((gaussian_part(rng, 96), gaussian_part(rng, 96)),
+                (gaussian_part(rng, 96), gaussian_part(rng, 96)))
+
+    # two totals of one sub-band close together: the store's read of the
+    # closing group meets the pending write of the group before it
+    case.note("early s_bin_tlast 0 to 4 bins after a group end, step 0 at interval 1")
+    case.configure(channels=6, interval=0, step=0x0000, ctrl=0x3)
+    for subband in (0, 1):
+        for offset in range(5):
+            group = 3 + 5 * offset + 60 * subband
+            closing = 4096 * subband + 16 * (group + 1) + offset
+            case.stream(scene.symbol(closing + 1, references=quiet))
+            case.drain()
+            case.framing_clear()
+            for word in (group, group + 1):
+                case.store_read(WEIGHTS, subband, word)
+            case.store_read(GRADIENTS, subband, group + 1)
+
+    # the prefetch of the next group is due at bin 8 of a group, so a symbol
+    # that closes there must leave sub-band 0, group 0 in place for the next
+    case.note("early s_bin_tlast at bins 7, 8 and 9 of a group, next symbol at once")
+    lanes = 2 * taps
+    first = [(0x1800 - 0x0400 * n, -0x0C00 + 0x0200 * n) for n in range(lanes)]
+    closing_word = [(0x0600, 0x0300)] * lanes
+    following = [(-0x2400 + 0x0300 * n, 0x1E00 - 0x0500 * n) for n in range(lanes)]
+    settings = [(7, 0x1, 0), (8, 0x1, 0), (9, 0x1, 0), (8, 0x3, 0), (8, 0x3, 3)]
+    for index, (offset, ctrl, interval) in enumerate(settings):
+        group = 4 + 6 * index
+        case.configure(interval=interval, step=0x0505, ctrl=ctrl)
+        case.store_write(WEIGHTS, 0, 0, first)
+        case.store_write(WEIGHTS, 0, group, closing_word)
+        case.store_write(WEIGHTS, 0, group + 1, following)
+        case.stream(scene.symbol(16 * group + offset + 1))
+        case.stream(scene.symbol(40))
+        case.drain()
+        case.framing_clear()
+    case.store_read(WEIGHTS, 0, 0)
     case.counters()
     return case
 
@@ -566,8 +610,9 @@ def case_review(taps):
     case = Case("review", taps, [
         "directed cases: purely real R1 and purely imaginary R3, a large reference",
         "on a symbol's last bin, a STEP write during a symbol whose update is due,",
-        "an early end in group 20 at interval 4, and a host write to sub-band 0,",
-        "group 0 just before a symbol"])
+        "an early end in group 20 at interval 4, a host write to sub-band 0,",
+        "group 0 just before a symbol, and symbols with adaptation disabled that",
+        "must leave the gradient words as they are"])
     scene = Scene(909, taps)
     rng = random.Random(910)
     lanes = 2 * taps
@@ -623,6 +668,26 @@ def case_review(taps):
     case.drain()
     for group in (0, 20, 21):
         case.store_read(WEIGHTS, 0, group)
+    case.counters()
+
+    case.note("adaptation disabled: gradient words stay, then an adapted sweep")
+    held = {5: [(0x0123 * (n + 1), -0x0211 * (n + 1)) for n in range(lanes)],
+            127: [(-0x0300 + 0x40 * n, 0x0050 * n) for n in range(lanes)]}
+    for group, word in held.items():
+        case.store_write(GRADIENTS, 0, group, word)
+    case.configure(interval=0, step=0x0404, ctrl=0x1)
+    case.stream(scene.symbol(2048))
+    case.stream(scene.symbol(1000))
+    case.drain()
+    case.framing_clear()
+    for group in (0, 5, 62, 63, 127):
+        case.store_read(GRADIENTS, 0, group)
+    case.wr(CTRL, 0x3)
+    case.stream(scene.symbol(2048))
+    case.drain()
+    for group in (0, 5, 62, 63, 127):
+        case.store_read(WEIGHTS, 0, group)
+    case.store_read(GRADIENTS, 0, 5)
     case.counters()
     return case
 
@@ -758,7 +823,7 @@ def generate(folder, taps, verbose=True):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=3, choices=(1, 2, 3))
+    parser.add_argument("--taps", type=int, default=2, choices=(1, 2, 3))
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
     parser.add_argument("--out", default=CASE_FOLDER)

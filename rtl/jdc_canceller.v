@@ -1,5 +1,5 @@
 module jdc_canceller #(
-    parameter TAPS = 3
+    parameter TAPS = 2
 ) (
     input  wire [3:0]           rank_clk,
     input  wire                 cancel_en,

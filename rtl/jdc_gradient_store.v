@@ -1,5 +1,5 @@
 module jdc_gradient_store #(
-    parameter TAPS = 3
+    parameter TAPS = 2
 ) (
     input  wire                 clk,
     input  wire                 rst,

@@ -1,5 +1,5 @@
 module jdc_ref_delay #(
-    parameter TAPS = 3
+    parameter TAPS = 2
 ) (
     input  wire                 clk,
     input  wire                 rst,

@@ -1,5 +1,5 @@
 module jdc_regfile #(
-    parameter TAPS = 3
+    parameter TAPS = 2
 ) (
     input  wire                 axil_clk,
     input  wire                 rst,

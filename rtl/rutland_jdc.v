@@ -1,5 +1,5 @@
 module rutland_jdc #(
-    parameter TAPS = 3
+    parameter TAPS = 2
 ) (
     input  wire         clk,
     input  wire         axil_clk,

@@ -15,4 +15,4 @@ name = "shift"
 sdc = ["constraints/rutland_jdc_shift.sdc"]
 
 [[macro]]
-name = "fakeram7_256x256"
+name = "fakeram_256x128"
