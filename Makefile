@@ -1,8 +1,9 @@
 NUM_CORES ?= 8
-TAPS ?= 3
+TAPS ?= 2
 FLOW_HOME ?= /opt/orfs/flow
 
 BUILD ?= $(CURDIR)/build/rutland_jdc
+override BUILD := $(abspath $(BUILD))
 RESULTS := $(BUILD)/results
 STAMPS := $(BUILD)/stamps
 DESIGN_CONFIG := $(CURDIR)/flow/rutland_jdc/config.mk
@@ -20,7 +21,9 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) TAPS=$(TAPS) SDC_FILE=$(abspath $(SDC)) VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
 
 SYNTH_INPUTS := $(RTL) $(SDC) $(DESIGN_CONFIG)
-FLOORPLAN_INPUTS := $(DESIGN_CONFIG) $(SDC) $(wildcard $(CURDIR)/flow/rutland_jdc/*.tcl) $(wildcard $(CURDIR)/flow/lib/*.tcl)
+# the check and picture scripts read the layout and build nothing
+FLOORPLAN_INPUTS := $(DESIGN_CONFIG) $(SDC) $(wildcard $(CURDIR)/flow/rutland_jdc/*.tcl) \
+	$(filter-out %/checks.tcl %/picture.tcl,$(wildcard $(CURDIR)/flow/lib/*.tcl))
 PLACE_INPUTS := $(FLOORPLAN_INPUTS)
 
 # floorplan.tcl places the macros itself, so the flow's macro placer is
@@ -44,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan global-place place ci-flow checks check-floorplan picture clean
+.PHONY: all synth floorplan global-place place ci-flow checks check-floorplan picture ci clean
 
 all: place
 
@@ -74,6 +77,11 @@ check-floorplan: global-place
 	@test -f $(BUILD)/reports/check_floorplan.pass || { echo "check_floorplan: FAILED"; exit 1; }
 
 ci-flow: checks check-floorplan
+
+# the test command: model, bench, coverage and mutants, the flow through
+# global placement with its checks, and the early sign-off run on it
+ci:
+	scripts/ci.sh $(NUM_CORES)
 
 picture:
 	PICTURE_ODB=$(RESULTS)/$(if $(wildcard $(RESULTS)/3_place.odb),3_place.odb,3_3_place_gp.odb) \

@@ -89,19 +89,66 @@ if {$intruders > 5} {
   fail "keep-out: [expr {$intruders - 5}] more cells inside macro keep-outs"
 }
 
-# macros: weights on the south edge, gradients on the north edge, and every
-# pin edge facing a channel of at least 8 um
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+# macros
+# At two taps all six stand in one row on the south edge, from the west W2 W1
+# W0 G0 G1 G2, with the core's centre line in the channel between W0 and G0.
+# At three taps the weights stand on the south edge from the west and the
+# gradients on the north edge. Every pin edge faces a channel of at least
+# 8 um, and never another macro's back.
+set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : ""}]
+set rows {
+  2 {south {W2 W1 W0 G0 G1 G2}}
+  3 {south {W0 W1 W2} north {G0 G1 G2}}
+}
+if {![dict exists $rows $taps]} {
+  fail "macros: no layout known for TAPS '$taps'"
+  set rows {}
+} else {
+  set rows [dict get $rows $taps]
+}
+
+set placed {south {} north {}}
+set keys {}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {![regexp {(\d+)} $name -> band]} {
+    fail "macro $name: no sub-band index"
+    continue
+  }
+  if {[regexp -nocase {weight} $name]} {
+    set key W$band
+  } elseif {[regexp -nocase {grad} $name]} {
+    set key G$band
+  } else {
+    fail "macro $name: neither a weight nor a gradient store"
+    continue
+  }
+  dict set keys $name $key
+  if {[$box yMin] == [$core yMin]} {
+    dict lappend placed south [list $key [$box xMin]]
+  } elseif {[$box yMax] == [$core yMax]} {
+    dict lappend placed north [list $key [$box xMin]]
+  } else {
+    fail "macro $name: on neither the south nor the north core edge"
+  }
+}
+foreach edge {south north} {
+  set expected [expr {[dict exists $rows $edge] ? [dict get $rows $edge] : {}}]
+  set found {}
+  foreach entry [lsort -integer -index 1 [dict get $placed $edge]] {
+    lappend found [lindex $entry 0]
+  }
+  if {$rows ne {} && $found ne $expected} {
+    fail "macros: $edge edge holds '$found' from the west, expected '$expected'"
+  }
+}
+
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
   set orient [$macro getOrient]
-  if {[regexp -nocase {weight} $name] && [$box yMin] != [$core yMin]} {
-    fail "macro $name: weight store not on the south edge"
-  }
-  if {[regexp -nocase {grad} $name] && [$box yMax] != [$core yMax]} {
-    fail "macro $name: gradient store not on the north edge"
-  }
   switch $orient {
     R0 - MX { set pins west }
     MY - R180 { set pins east }
@@ -130,6 +177,29 @@ foreach macro $macros {
     set other_pins [expr {[$facing getOrient] in {R0 MX} ? "west" : "east"}]
     if {$other_pins eq $pins} {
       fail "macro $name: its pins face the back of [$facing getName]"
+      continue
+    }
+    set channel [list [expr {min([$box xMax], [[$facing getBBox] xMax])}] [$box yMin] \
+      [expr {max([$box xMin], [[$facing getBBox] xMin])}] [$box yMax]]
+    lassign $channel channel_left channel_bottom channel_right channel_top
+    set key [expr {[dict exists $keys $name] ? [dict get $keys $name] : ""}]
+    if {$taps eq "2" && $key in {W0 G0}} {
+      if {$centre_x <= $channel_left || $centre_x >= $channel_right} {
+        fail "macro $name: the core's centre line is not in the channel in front of it"
+      }
+    } else {
+      # a pair channel is held free of logic by a soft blockage
+      set covered 0
+      foreach blockage [$block getBlockages] {
+        set blockage_box [$blockage getBBox]
+        if {[$blockage isSoft] && [$blockage_box xMin] <= $channel_left && [$blockage_box xMax] >= $channel_right &&
+            [$blockage_box yMin] <= $channel_bottom && [$blockage_box yMax] >= $channel_top} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        fail "macro $name: no soft blockage over its pin channel"
+      }
     }
   }
 }

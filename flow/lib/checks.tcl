@@ -124,6 +124,38 @@ foreach inst [$block getInsts] {
 if {$unconnected > 10} {
   fail "supply: [expr {$unconnected - 10}] more supply pins unconnected"
 }
+# every macro's M4 supply pins are joined from the M5 straps
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set vias 0
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} {
+      fail "supply: no net $net"
+      continue
+    }
+    foreach swire [$supply getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M4" &&
+            [$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] &&
+            [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+          incr vias
+        }
+      }
+    }
+    if {$vias == 0} {
+      fail "supply: no M4 to M5 via of $net over macro [$inst getName]"
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     fail "check_power_grid $net: $message"

@@ -5,7 +5,8 @@ export DESIGN_NAME = rutland_jdc
 export DESIGN_NICKNAME = rutland_jdc
 export PLATFORM = asap7
 
-TAPS ?= 3
+TAPS ?= 2
+export TAPS
 
 # design
 export VERILOG_FILES = $(sort $(wildcard $(BLOCK_HOME)/rtl/*.v))
@@ -51,7 +52,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # placement
 # Cells fill about a third of the area left by the macros, so a target
-# density of 0.62 keeps the logic together between the two macro groups. The
+# density of 0.62 keeps the logic together beside the macro channels. The
 # placer is routability driven because the sample bus crosses the datapath
 # north to south and the pin channels are narrow, and timing driven for the
 # single-cycle accumulator and bypass loops.

@@ -43,6 +43,7 @@ proc place_row {names layers side start pitch} {
 
 # macro tops and bottoms, from the floorplan
 set south_top $::die_bottom
+set south_right $::die_left
 set north_bottom $::die_top
 set middle [expr {($::die_top + $::die_bottom) / 2}]
 foreach inst [$block getInsts] {
@@ -54,6 +55,7 @@ foreach inst [$block getInsts] {
   set top [expr {[$box yMax] / double($dbu)}]
   if {$bottom < $middle} {
     set south_top [expr {max($south_top, $top)}]
+    set south_right [expr {max($south_right, [$box xMax] / double($dbu))}]
   } else {
     set north_bottom [expr {min($north_bottom, $bottom)}]
   }
@@ -65,9 +67,15 @@ set start [expr {$south_top + 3.0}]
 set pitch [expr {($::die_top - 3.0 - $start) / [llength $west]}]
 place_row $west {M4 M6} west $start $pitch
 
-# east: result output below the north macros, scan outputs above it
+# east: result output between the macro rows, scan outputs above it; the
+# output register sits in the datapath band, which lies above a macro row
+# that reaches the east half
 set east [concat [bus_bits m_out_tdata*] m_out_tvalid m_out_tlast [bus_bits scan_out*]]
-set start [expr {$::die_bottom + 3.0}]
+if {$south_right > ($::die_left + $::die_right) / 2} {
+  set start [expr {$south_top + 3.0}]
+} else {
+  set start [expr {$::die_bottom + 3.0}]
+}
 set pitch [expr {($north_bottom - 3.0 - $start) / [llength $east]}]
 place_row $east {M4 M6} east $start $pitch
 
