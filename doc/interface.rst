@@ -8,8 +8,9 @@ seen at the ports and registers, fully enough to verify the block from. The
 reference model in ``model/`` implements every rule given here, and results must
 match it bit for bit.
 
-The block is built for ``TAPS`` taps per reference (1 to 3). The value chosen at
-the first synthesis is a parameter of the top module, and is given in the plan.
+The block is built for ``TAPS`` taps per reference (1 to 3), a parameter of
+the top module. It was set to 2 at the first synthesis, and the ``ID``
+register reads 0x4A444302.
 
 Clocks and resets
 -----------------

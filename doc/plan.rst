@@ -52,10 +52,10 @@ Memories
 --------
 
 Each 192 MHz sub-band has one weight macro and one gradient macro, six in all.
-At three taps a word holds six complex Q2.14 values (192 bits), so the macros
-are ``fakeram7_256x256`` (33.25 x 84 um). At one or two taps the 128-bit
-``fakeram_256x128`` (16.72 x 84 um) is used. Every macro sits behind the SRAM
-wrapper and its own port arbiter.
+At the chosen two taps a word holds four complex Q2.14 values (128 bits), so
+the macros are ``fakeram_256x128`` (16.72 x 84 um). At three taps the words
+grow to 192 bits and the 256-bit ``fakeram7_256x256`` (33.25 x 84 um) is
+used. Every macro sits behind the SRAM wrapper and its own port arbiter.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +163,33 @@ flops a chain: chains 0 to 21 on ``clk`` and 22 and 23 on ``axil_clk``. Scan
 inputs are on the west edge and scan outputs on the east. Shift runs at
 100 MHz, with ``scan_en`` held at one by case analysis in the ``shift`` mode.
 
+Size and outline
+----------------
+
+The tap count was set at the first synthesis to bring the placed cell count
+nearest 50,000. Three taps synthesized to 65,260 cells and placed to 64,363,
+two taps to 48,802 and 52,420 (4,650 of them taps and end caps), so the block
+is built at two taps. The outline follows from the two-tap synthesis, with the
+scan flops counted at 0.0729 um2 each over the plain flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after synthesis
+     - 5,991.7 um2
+   * - scan flops, 4,925 x 0.0729 um2
+     - 359.0 um2
+   * - six ``fakeram_256x128``
+     - 8,426.9 um2
+   * - core at 54%
+     - 27,365 um2
+   * - core, on the 2.16 um row and track grid
+     - 188.136 x 144.72 um (54.3%)
+   * - die, with a 2.16 um margin
+     - 192.456 x 149.04 um, 28,684 um2
+
 Floorplan
 ---------
 
@@ -185,15 +212,20 @@ flow requires:
    * - south
      - ``dac_out``, each bit at the x of ``dac_in`` of the same index
 
-At three taps the weight macros stand along the south edge from the west and
-the gradient macros along the north edge from the east. Pairs are mirrored so
-that their pin edges face a shared channel and their backs abut, and each
-pin-facing channel leaves room for the hold buffers that the macros' 50 ps hold
-time needs. The update sequencer and the bypass sit between the two groups,
-the datapath runs west to east in the band between the macro rows, and the
-accumulators sit near the gradient macros. Sample stage one is a band under the
-north macros and stage two a band above the south macros, and the bus runs
-north to south on M5 and M7 over the macros, which block only M1 to M4.
+At two taps the six macros stand in one row on the south edge, the weight
+macros west of the centre and the gradient macros east of it, in the order
+W2, W1, W0, G0, G1, G2. Pairs are mirrored so that their pin edges face a
+shared 8.1 um channel and their backs abut. W0 and G0 face the 16.2 um centre
+channel, where the update sequencer reads both macros of a sub-band and
+sub-band 0's update passes through the bypass. Each pin-facing channel leaves
+room for the hold buffers that the macros' 50 ps hold time needs. The datapath
+runs west to east in the band above the macros, and the accumulators sit near
+the gradient macros. Sample stage one is a band of flops under the north pins
+and stage two a band above the south macros, and the bus runs north to south
+on M5 and M7 over the macros, which block only M1 to M4. The flow keeps the
+three-tap layout as well, in which the weight macros stand along the south
+edge from the west and the gradient macros along the north edge from the
+east, with sample stage one under the north macros.
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps over the core and the macros, and M8 and M9 straps that are the block's
