@@ -67,8 +67,8 @@ placement with its checks (`make ci-flow`: unconstrained endpoints, SDC
 objects that match nothing, macro legality, supply connections, and
 `scripts/check_floorplan.tcl` for utilization, keep-outs, pin sides and order,
 macro orientation, scan chains and routing layers), and `signoff run --early`
-on the placed database (SIGNOFF PARTIAL at best, with the tap miss
-below listed as open). `.ci/run` calls it.
+on the placed database (SIGNOFF PARTIAL at best, since it leaves out
+the checks that need a routed layout). `.ci/run` calls it.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place` and `make picture`. `TAPS` (default 2) and `NUM_CORES` (default
@@ -77,13 +77,6 @@ with `python3 model/make_cases.py`.
 
 ## Open items
 
-Misses that the sign-off command reports stand in `signoff/pending`, each with
-its figure and cause.
-
-- The early run's tap rule fails on the placed database: 577 cells in the top
-  rows lie over 30 um from a tap, because the fixed stage-one sample-bus flops
-  took the sites where the tap step would have put taps. Listed in
-  `signoff/pending`.
 - Clock tree, routing, fill, GDS, hand-off views and the whole sign-off run
   in both modes have not been run. Hold is therefore not closed.
 - The mutant at `rtl/jdc_stream.v` line 75 (the prefetch request's
