@@ -89,3 +89,6 @@ with `python3 model/make_cases.py`.
   two-tap global placement, and are not yet part of a `make signoff` target.
 - Gate-level simulation, equivalence, crossings and timing sign-off have not
   been run.
+- The timing ECO script (`flow/rutland_jdc/eco.tcl`) is written from the
+  recipe for a routed database and has not been run, since no routed database
+  exists yet. It has no make target.
