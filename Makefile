@@ -22,15 +22,31 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 SYNTH_INPUTS := $(RTL) $(SDC) $(DESIGN_CONFIG)
 # the check and picture scripts read the layout and build nothing
-FLOORPLAN_INPUTS := $(DESIGN_CONFIG) $(SDC) $(wildcard $(CURDIR)/flow/rutland_jdc/*.tcl) \
-	$(filter-out %/checks.tcl %/picture.tcl,$(wildcard $(CURDIR)/flow/lib/*.tcl))
+FLOORPLAN_INPUTS := $(DESIGN_CONFIG) $(SDC) \
+	$(addprefix $(CURDIR)/flow/rutland_jdc/,floorplan.tcl pdn.tcl pins.tcl) \
+	$(addprefix $(CURDIR)/flow/lib/,scan.tcl taps.tcl)
 PLACE_INPUTS := $(FLOORPLAN_INPUTS)
+
+# The clock tree and every later stage read layout.mk, which adds their own
+# settings to config.mk, so that a change there leaves synthesis and
+# placement as they are.
+LAYOUT_CONFIG := $(CURDIR)/flow/rutland_jdc/layout.mk
+LAYOUT := $(subst DESIGN_CONFIG=$(DESIGN_CONFIG),DESIGN_CONFIG=$(LAYOUT_CONFIG),$(ORFS))
+CTS_INPUTS := $(LAYOUT_CONFIG) $(PLACE_INPUTS) $(CURDIR)/flow/rutland_jdc/clock.tcl
+ROUTE_INPUTS := $(CTS_INPUTS)
+FINAL_INPUTS := $(ROUTE_INPUTS) $(CURDIR)/flow/lib/layer_rc.tcl
 
 # floorplan.tcl places the macros itself, so the flow's macro placer is
 # skipped; it also refuses the fixed sample bus registers (MPL-0050)
 FLOORPLAN_STEPS := $(ORFS) do-2_1_floorplan && \
 	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb && \
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# filler cells come with detailed routing's last step; the flow's density
+# fill is empty on this platform, and the GDS is streamed from 6_final.def
+FINAL_STEPS := $(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	$(LAYOUT) do-gds
 
 # A stage runs when the hash of its inputs' content, settings and the stage
 # before it differs from the one kept at its last good run.
@@ -47,7 +63,8 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan global-place place ci-flow checks check-floorplan picture ci clean
+.PHONY: all synth floorplan global-place place cts global-route route final signoff \
+	ci-flow checks check-floorplan picture ci clean
 
 all: place
 
@@ -63,6 +80,31 @@ global-place: floorplan
 
 place: global-place
 	$(call stage,place,$(PLACE_INPUTS),$(STAMPS)/global-place,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(STAMPS)/place,$(LAYOUT) do-4_1_cts do-4_cts)
+
+# the congestion report is kept with each global route, whatever its outcome
+global-route: cts
+	$(call stage,global-route,$(ROUTE_INPUTS),$(STAMPS)/cts,$(LAYOUT) do-5_1_grt)
+
+route: global-route
+	$(call stage,route,$(ROUTE_INPUTS),$(STAMPS)/global-route,$(LAYOUT) do-5_2_route)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(STAMPS)/route,$(FINAL_STEPS))
+
+# Every check runs, and the target fails afterwards if any of them failed.
+signoff: final
+	@mkdir -p $(CURDIR)/build/signoff
+	@failed=""; \
+	signoff run signoff/rutland_jdc.toml --out build/signoff/rutland_jdc -j $(NUM_CORES) || failed="$$failed signoff"; \
+	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit $(CURDIR)/flow/lib/final_netlist.tcl \
+		> $(BUILD)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan_shift_final || failed="$$failed scan_shift"; \
+	scripts/reset_xcheck.sh || failed="$$failed reset_xcheck"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 checks: global-place
 	@rm -f $(BUILD)/reports/checks.pass

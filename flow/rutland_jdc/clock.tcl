@@ -36,29 +36,49 @@ proc clock_root {net} {
   return [$net getName]
 }
 
+# Each macro gets a buffer of its own beside its clock pin, driven from the
+# input of the nearest leaf buffer of its clock, so that it is clocked at the
+# leaves' latency. The pin's 25 fF hung straight on a leaf slowed that leaf,
+# and three macros on one leaf were clocked 250 ps after the registers.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm CLK] getNet]
-    dict lappend leaves [clock_root $net] [list $net {*}[$inst getLocation]]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
   }
-}
-foreach entry $::store_clock_pins {
-  lassign $entry pin root
-  lassign [[$pin getInst] getLocation] x y
-  set best ""
-  set distance inf
-  foreach leaf [dict get $leaves $root] {
-    lassign $leaf net leaf_x leaf_y
-    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $net
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaves [clock_root $net] [$iterm getInst] 1
     }
   }
-  $pin connect $best
-  puts "clock: [[$pin getInst] getName] on [$best getName]"
 }
+
+set index 0
+foreach entry $::store_clock_pins {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set distance inf
+  foreach leaf [dict keys [dict get $leaves $root]] {
+    set box [$leaf getBBox]
+    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $leaf
+    }
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_store_$index]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_store_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock: [[$pin getInst] getName] beside [$best getName], [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um away"
+  incr index
+}
+global_connect
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
