@@ -14,15 +14,15 @@ The picture shows the placement at two taps (run `place_2taps`, commit
 099169a), made by `make picture`: the six store macros in one row on the south
 edge, mirrored about the centre channel of the update sequencer, and the
 datapath in the band above them. The design is not signed off: it has been
-taken through placement, and clock tree, routing and the whole sign-off run
-are open.
+taken through the clock tree and global routing, and detailed routing, the GDS
+and the whole sign-off run are open.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +7.13 ps setup WNS after placement, TNS 0 | `place_2taps`, 099169a |
-| Hold | SS and FF, 8 ps | -8.56 ps at FF with ideal clocks, before the tree | `place_2taps`, 099169a |
+| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +7.13 ps setup WNS after placement, TNS 0; -244.2 ps at global route | `place_2taps`, 099169a; `route_2taps`, ee2e62d |
+| Hold | SS and FF, 8 ps | +0.11 ps at FF at global route (estimated parasitics) | `route_2taps`, ee2e62d |
 | Throughput | 1 bin per cycle within a symbol | 1.0 (`bench_bins_per_cycle`) | CI function step, 099169a |
 | Latency | 12 cycles, fixed | 12 in all twelve runs, spread 0 | CI function step, 099169a |
 | Size | about 50,000 placed cells | 52,420 placed (47,770 without taps and end caps) | `place_2taps`, 099169a |
@@ -32,7 +32,8 @@ are open.
 | Coverage | 90% of lines and branches | 100% and 100% | CI function step, 099169a |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI function step, 099169a |
 | Static IR drop | 3% per rail | not run | |
-| Routing, DRC, LVS | no violation | not run | |
+| Routing | no overflow, no violation | global route 0 overflow; detailed route not finished | `route_2taps`, ee2e62d |
+| DRC, LVS | no class of error beyond a stock block's | not run | |
 
 The run records are in `runs/` (`runs.csv` and one `.rst` a decisive run).
 Figures from the RTL testbench come from `signoff run --only
@@ -68,17 +69,22 @@ objects that match nothing, macro legality, supply connections, and
 `scripts/check_floorplan.tcl` for utilization, keep-outs, pin sides and order,
 macro orientation, scan chains and routing layers), and `signoff run --early`
 on the placed database (SIGNOFF PARTIAL at best, since it leaves out
-the checks that need a routed layout). `.ci/run` calls it.
+the checks that need a routed layout). `.ci/run` calls it. On a clean clone at
+commit ee2e62d every step passed in about 11 minutes on 8 threads.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
-`make place` and `make picture`. `TAPS` (default 2) and `NUM_CORES` (default
+`make place`, `make cts`, `make global-route`, `make route`, `make final`,
+`make signoff` and `make picture`. `TAPS` (default 2) and `NUM_CORES` (default
 8) can be set on the command line. The reference model writes the test cases
 with `python3 model/make_cases.py`.
 
 ## Open items
 
-- Clock tree, routing, fill, GDS, hand-off views and the whole sign-off run
-  in both modes have not been run. Hold is therefore not closed.
+- Detailed routing, fill, GDS, hand-off views and the whole sign-off run in
+  both modes have not been completed. The clock tree and global route
+  (`runs/route_2taps.rst`) were run on the layout from before the tap fix, and
+  global route misses setup by 244 ps on the sweep's write data into the
+  sub-band 0 weight macro.
 - The mutant at `rtl/jdc_stream.v` line 75 (the prefetch request's
   `~s_bin_tlast` term stuck at one) survives every run. A directed framing
   section closes symbols at a group's bins 7 to 9 followed at once by the next
@@ -86,9 +92,10 @@ with `python3 model/make_cases.py`.
   of time, so it may change nothing at the ports.
 - The four-state reset simulation (`scripts/reset_xcheck.sh`) and the scan
   shift simulation (`scripts/scan_shift.sh`) pass on the RTL and on the
-  two-tap global placement, and are not yet part of a `make signoff` target.
+  two-tap global placement and clock tree. `make signoff` runs them on the
+  final netlist, which does not exist yet.
 - Gate-level simulation, equivalence, crossings and timing sign-off have not
   been run.
-- The timing ECO script (`flow/rutland_jdc/eco.tcl`) is written from the
-  recipe for a routed database and has not been run, since no routed database
-  exists yet. It has no make target.
+- The timing ECO script (`flow/rutland_jdc/eco.tcl`) is written for the
+  routed database and has not been run, since no routed database exists yet.
+  It has no make target.
