@@ -54,6 +54,24 @@ if {abs($utilization - 54.0) > 3.0} {
   fail [format "utilization %.1f%% is more than 3 points from 54%%" $utilization]
 }
 
+# threshold voltage mix: SLVT on at most 28% of the standard cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+}
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+puts [format "slvt %.1f%% (%d of %d cells)" $slvt_share $slvt $cells]
+if {$slvt_share > 28.0} {
+  fail [format "slvt: %.1f%% of the cells, more than 28%%" $slvt_share]
+}
+
 # keep-outs: every hard placement blockage that touches a macro stays empty
 set keepouts {}
 foreach blockage [$block getBlockages] {

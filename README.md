@@ -67,7 +67,7 @@ lock,design,bench,coverage,mutants`, the flow from synthesis through global
 placement with its checks (`make ci-flow`: unconstrained endpoints, SDC
 objects that match nothing, macro legality, supply connections, and
 `scripts/check_floorplan.tcl` for utilization, keep-outs, pin sides and order,
-macro orientation, scan chains and routing layers), and `signoff run --early`
+macro orientation, scan chains, routing layers and the SLVT share), and `signoff run --early`
 on the placed database (SIGNOFF PARTIAL at best, since it leaves out
 the checks that need a routed layout). `.ci/run` calls it. On a clean clone at
 commit ee2e62d every step passed in about 11 minutes on 8 threads.
