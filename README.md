@@ -35,7 +35,10 @@ and the whole sign-off run are open.
 | Routing | no overflow, no violation | global route 0 overflow; detailed route not finished | `route_2taps`, ee2e62d |
 | DRC, LVS | no class of error beyond a stock block's | not run | |
 
-The run records are in `runs/` (`runs.csv` and one `.rst` a decisive run).
+The placement figures predate commit f1a2fb8, which adds 19 taps beside the
+sample-bus flops; on a clean build of that flow global placement still has
+WNS 0 at SS and the early run's tap rule passes. The run records are in
+`runs/` (`runs.csv` and one `.rst` a decisive run).
 Figures from the RTL testbench come from `signoff run --only
 lock,design,bench,coverage,mutants` on a clean clone at the commit named.
 
