@@ -4,7 +4,10 @@ First clock tree and global route
 The two-tap placement (run place_2taps) was taken through the clock tree and
 global routing with the flow of commit ee2e62d, whose tap script was still that
 of 4d943bd, before taps were added beside the sample-bus flops. Detailed
-routing was started and had 2,940 violations after its second pass.
+routing was started and had 18,471 violations after its first pass, 2,940
+after the second and 2,178 after the third, and had not finished after about
+two hours on 6 threads, so no routed database, GDS or sign-off run came of
+it.
 
 .. list-table::
    :header-rows: 1
