@@ -7,7 +7,7 @@ override BUILD := $(abspath $(BUILD))
 RESULTS := $(BUILD)/results
 STAMPS := $(BUILD)/stamps
 DESIGN_CONFIG := $(CURDIR)/flow/rutland_jdc/config.mk
-CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_ODB ?= $(RESULTS)/3_place.odb
 RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 SDC ?= $(CURDIR)/constraints/rutland_jdc_func.sdc
 
@@ -32,7 +32,8 @@ PLACE_INPUTS := $(FLOORPLAN_INPUTS)
 # placement as they are.
 LAYOUT_CONFIG := $(CURDIR)/flow/rutland_jdc/layout.mk
 LAYOUT := $(subst DESIGN_CONFIG=$(DESIGN_CONFIG),DESIGN_CONFIG=$(LAYOUT_CONFIG),$(ORFS))
-CTS_INPUTS := $(LAYOUT_CONFIG) $(PLACE_INPUTS) $(CURDIR)/flow/rutland_jdc/clock.tcl
+CTS_INPUTS := $(LAYOUT_CONFIG) $(PLACE_INPUTS) $(CURDIR)/flow/rutland_jdc/clock.tcl \
+	$(CURDIR)/flow/lib/scan_order.tcl
 ROUTE_INPUTS := $(CTS_INPUTS)
 FINAL_INPUTS := $(ROUTE_INPUTS) $(CURDIR)/flow/lib/layer_rc.tcl
 
@@ -63,7 +64,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route final signoff \
+.PHONY: all synth floorplan global-place place cts global-route route final eco signoff \
 	ci-flow checks check-floorplan picture ci clean
 
 all: place
@@ -94,8 +95,16 @@ route: global-route
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(STAMPS)/route,$(FINAL_STEPS))
 
+# The timing ECO repairs what the routed block still misses with the final
+# report's extracted parasitics, routes the changed nets again and remakes
+# the final database and the GDS.
+ECO_INPUTS := $(FINAL_INPUTS) $(CURDIR)/flow/rutland_jdc/eco.tcl
+eco: final
+	$(call stage,eco,$(ECO_INPUTS),$(STAMPS)/final,$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+		$(LAYOUT) do-6_report && $(LAYOUT) do-gds)
+
 # Every check runs, and the target fails afterwards if any of them failed.
-signoff: final
+signoff: eco
 	@mkdir -p $(CURDIR)/build/signoff
 	@failed=""; \
 	signoff run signoff/rutland_jdc.toml --out build/signoff/rutland_jdc -j $(NUM_CORES) || failed="$$failed signoff"; \
@@ -103,16 +112,21 @@ signoff: final
 		> $(BUILD)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan_shift_final || failed="$$failed scan_shift"; \
 	scripts/reset_xcheck.sh || failed="$$failed reset_xcheck"; \
+	rm -f $(BUILD)/reports/check_floorplan.pass; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
+		CHECK_ODB=$(RESULTS)/6_final.odb CHECK_FINAL=1 > /dev/null 2>&1; \
+	test -f $(BUILD)/reports/check_floorplan.pass || failed="$$failed check_floorplan"; \
+	scripts/routed_reports.sh || failed="$$failed routed_reports"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-checks: global-place
+checks: place
 	@rm -f $(BUILD)/reports/checks.pass
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
 		CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(SDC)
 	@test -f $(BUILD)/reports/checks.pass || { echo "checks: FAILED"; exit 1; }
 
-check-floorplan: global-place
+check-floorplan: place
 	@rm -f $(BUILD)/reports/check_floorplan.pass
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_ODB=$(CHECK_ODB)
@@ -126,8 +140,8 @@ ci:
 	scripts/ci.sh $(NUM_CORES)
 
 picture:
-	PICTURE_ODB=$(RESULTS)/$(if $(wildcard $(RESULTS)/3_place.odb),3_place.odb,3_3_place_gp.odb) \
-	PICTURE=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(RESULTS)/$(if $(wildcard $(RESULTS)/6_final.odb),6_final.odb,3_place.odb) \
+	PICTURE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit $(CURDIR)/flow/lib/picture.tcl
 
 clean:

@@ -163,6 +163,12 @@ flops a chain: chains 0 to 21 on ``clk`` and 22 and 23 on ``axil_clk``. Scan
 inputs are on the west edge and scan outputs on the east. Shift runs at
 100 MHz, with ``scan_en`` held at one by case analysis in the ``shift`` mode.
 
+Once the clock tree is built, each domain is stitched again one leaf buffer
+after another. Each chain is then a band of leaves from south to north, taken
+west to east, so that almost every shift path starts and ends on one leaf and
+needs no hold buffer. Stitched by location alone, 3,457 of the first tree's
+5,924 hold endpoints were scan inputs.
+
 Size and outline
 ----------------
 
@@ -215,10 +221,13 @@ flow requires:
 At two taps the six macros stand in one row on the south edge, the weight
 macros west of the centre and the gradient macros east of it, in the order
 W2, W1, W0, G0, G1, G2. Pairs are mirrored so that their pin edges face a
-shared 8.1 um channel and their backs abut. W0 and G0 face the 16.2 um centre
+shared 16.2 um channel and their backs abut. W0 and G0 face the 21.6 um centre
 channel, where the update sequencer reads both macros of a sub-band and
 sub-band 0's update passes through the bypass. Each pin-facing channel leaves
-room for the hold buffers that the macros' 50 ps hold time needs. The datapath
+room for the hold buffers that the macros' 50 ps hold time needs, and for the
+wires of about 530 pins along two 84 um macro edges. With 8.1 um pair channels
+and a 16.2 um centre channel, global routing overflowed over the macros beside
+them and needed extra passes. The datapath
 runs west to east in the band above the macros, and the accumulators sit near
 the gradient macros. Sample stage one is a band of flops under the north pins
 and stage two a band above the south macros, and the bus runs north to south

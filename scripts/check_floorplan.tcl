@@ -23,8 +23,11 @@ proc overlaps {a b} {
 }
 
 # legalize in memory, so that a globally placed database is judged as
-# the detailed placer will leave it
-detailed_placement
+# the detailed placer will leave it; a final database is judged as it is
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
+if {!$final} {
+  detailed_placement
+}
 
 # outline and utilization
 set core_width [um [$core dx]]
@@ -40,6 +43,9 @@ set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
@@ -50,7 +56,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um)" \
   $utilization $cell_area $macro_area $core_width $core_height]
-if {abs($utilization - 54.0) > 3.0} {
+# 54% is the starting figure, so the final layout only reports its own
+if {!$final && abs($utilization - 54.0) > 3.0} {
   fail [format "utilization %.1f%% is more than 3 points from 54%%" $utilization]
 }
 
@@ -59,7 +66,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
+  if {[[$inst getMaster] getType] ne "BLOCK" && ![regexp {^(FILLER|DECAP)} $name]} {
     incr cells
     if {[string match *_ASAP7_75t_SL $name]} {
       incr slvt

@@ -87,7 +87,11 @@ foreach row [$block getRows] {
         lassign $gap left right
         set x [expr {min(max($target - $tap_width / 2, $left), $right - $tap_width)}]
         set x [expr {[$row_box xMin] + int(ceil(double($x - [$row_box xMin]) / $site)) * $site}]
+        # a keep-out edge off the site grid would push the last site out
         if {$x + $tap_width > $right} {
+          set x [expr {$x - $site}]
+        }
+        if {$x < $left || $x + $tap_width > $right} {
           continue
         }
         if {$best eq "" || abs($x - $target) < abs($best - $target)} {

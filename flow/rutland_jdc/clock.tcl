@@ -80,6 +80,8 @@ foreach entry $::store_clock_pins {
 }
 global_connect
 
+source [file join [file dirname [info script]] .. lib scan_order.tcl]
+
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)

@@ -1,17 +1,29 @@
-# Timing ECO on the routed block. The routed database is read with the
-# parasitics that sign-off extracted, the remaining setup and hold misses are
-# repaired in place, and only the nets whose pins changed are routed again, so
-# the floorplan, the clock tree and every other wire stay as they are.
+# Timing ECO on the routed block. The filled database is read with the
+# parasitics that the final report extracted from it, the remaining setup and
+# hold misses are repaired in place, and only the nets whose pins changed are
+# routed again, so that the floorplan, the clock tree and every other wire
+# stay as they are. The result replaces 6_1_fill.odb, from which the final
+# report and the GDS are made again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_1_fill.odb 6_1_fill.sdc
 
-# sign-off parasitics, one corner at a time
-set parasitics $::env(ECO_PARASITICS)
+# constraints as after the tree, then the extracted parasitics
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $parasitics $::env(ECO_SPEF_$corner)]
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# repair
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -digits 1
+}
+eco_report before
+
+# snapshot
 set block [ord::get_db_block]
 set before {}
 set status {}
@@ -20,13 +32,39 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
+# repair
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
+repair_timing -hold -hold_margin 5
 
-# Cells that were there before keep their places, so that only new and resized
-# cells move during legalization.
+# The hold repair can stop on a few endpoints (RSZ-0064). Each of those gets
+# a buffer of its own in front of its pin, up to three rounds.
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path pin]
+    if {[llength [get_ports -quiet [get_full_name $pin]]] > 0} {
+      continue
+    }
+    lappend pins [get_full_name $pin]
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin [lsort -unique $pins] {
+    lassign [sta::pin_location [get_pins $pin]] x y
+    set location [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -location $location -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    incr added
+  }
+}
+puts "eco: $added hold buffers added by pin"
+
+# Cells that were there before keep their places, so that only new and
+# resized cells move during legalization.
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
@@ -40,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 
 # nets whose pins moved or changed lose their wires and are routed again
-set touched 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -48,18 +86,29 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+estimate_parasitics -global_routing
+eco_report "after repair, global route parasitics on the changed nets,"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $::env(RESULTS_DIR)/7_eco.odb
-write_def $::env(RESULTS_DIR)/7_eco.def
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

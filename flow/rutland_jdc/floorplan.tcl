@@ -48,11 +48,20 @@ set master [[dict get $stores W0] getMaster]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 
-# A pin-facing channel of 8.1 um takes five hold buffers on every input pin of
-# both macros. The centre channel at two taps is twice as wide, because the
-# update sequencer and the bypass share it with those buffers.
-set channel 8.1
-set centre_channel 16.2
+# Each pin-facing channel serves about 530 pins of two macros along their
+# 84 um edge and takes the hold buffers of their inputs. At 8.1 um the global
+# route overflowed over the macros beside the channels (read data into the
+# host read path and the sweep's write data) and needed extra passes, so at
+# two taps the pair channels are 16.2 um and the centre channel, which also
+# holds the update sequencer and the bypass, 21.6 um. Three taps keep 8.1 and
+# 16.2 um.
+if {$taps == 3} {
+  set channel 8.1
+  set centre_channel 16.2
+} else {
+  set channel 16.2
+  set centre_channel 21.6
+}
 set halo 1.08
 set keepout 1.0
 set site_width 0.054

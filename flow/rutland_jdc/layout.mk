@@ -6,7 +6,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # repair margins from the tree on
-# Hold gets 20 ps, twice the placement margin, because the flow reads one
-# SPEF for both corners and flat timing at the top reads hold a few ps worse.
+# Hold keeps 10 ps, for the one SPEF that the flow reads for both corners and
+# for flat timing at the top, which reads hold 4 to 6 ps worse than the block
+# alone. At 20 ps the first tree took 9,292 hold buffers.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10

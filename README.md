@@ -66,7 +66,7 @@ The test command is
 
 which runs the model's self-checks and checks that the committed cases equal
 their generator's output, `signoff run signoff/rutland_jdc.toml --only
-lock,design,bench,coverage,mutants`, the flow from synthesis through global
+lock,design,bench,coverage,mutants`, the flow from synthesis through detailed
 placement with its checks (`make ci-flow`: unconstrained endpoints, SDC
 objects that match nothing, macro legality, supply connections, and
 `scripts/check_floorplan.tcl` for utilization, keep-outs, pin sides and order,
@@ -77,7 +77,11 @@ commit ee2e62d every step passed in about 11 minutes on 8 threads.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make global-route`, `make route`, `make final`,
-`make signoff` and `make picture`. `TAPS` (default 2) and `NUM_CORES` (default
+`make eco`, `make signoff` and `make picture`. `make signoff` builds through
+the ECO stage and then runs the whole sign-off run, the scan shift simulation
+on the final netlist, the four-state reset simulation, `check_floorplan.tcl`
+on the final database, and the path and clock reports
+(`scripts/routed_reports.sh`), and fails if any of them fails. `TAPS` (default 2) and `NUM_CORES` (default
 8) can be set on the command line. The reference model writes the test cases
 with `python3 model/make_cases.py`.
 
