@@ -210,3 +210,39 @@ expected and the seen values, and ends the run with ``BENCH FAIL``. A run that
 passes prints ``FIGURE latency_cycles`` (the latency seen) and, where a whole
 symbol came out, ``FIGURE bins_per_cycle``, the output bins divided by the
 cycles from the first to the last output bin of each symbol.
+
+Layout scripts
+--------------
+
+The sign-off run makes no scan, four-state or floorplan check and prints no
+loop report, so these scripts cover them. Each fails on a missing input, a
+missing report line or a line it cannot read, and each was seen to fail on a
+bad input. ``make signoff`` runs all of them on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - ``scripts/scan_shift.sh``
+     - Traces every chain from ``scan_in`` to ``scan_out`` in a netlist, checks
+       that every flop lies on exactly one chain, with one clock and at most
+       400 flops a chain, and shifts a pseudo-random pattern longer than the
+       longest chain through all 24 chains in Verilator.
+   * - ``scripts/reset_xcheck.sh``
+     - Four-state simulation of the RTL in Icarus from an unknown state. No
+       control output is unknown after each reset, applied alone and together
+       at the minimum lengths.
+   * - ``scripts/check_floorplan.tcl``
+     - Utilization against 54% (placed database only), SLVT at most 28% of the
+       cells, outline, keep-outs, macro order and orientation, pin sides and
+       order, signal layers and chains. ``CHECK_FINAL=1`` judges the final
+       database as it stands, without fillers.
+   * - ``scripts/report_loops.tcl``
+     - Worst path of each group accumulator back to itself and of the update
+       write through the bypass into the next-group weight register, with
+       slack at SS from the extracted parasitics. Any negative slack fails.
+   * - ``scripts/report_clocks.tcl``
+     - Minimum, mean and maximum arrival and skew of ``clk`` and ``axil_clk``
+       at SS and FF, and each macro's clock arrival, which must lie within
+       its clock's register range.

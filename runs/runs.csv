@@ -8,3 +8,11 @@ place_2taps,099169a,2,global placement,52397,14885.0,54.7,27.42,0,,,,4650 of the
 place_2taps,099169a,2,detailed placement,52420,14889.9,54.7,7.13,0,-8.56,,,hold at FF with ideal clocks before the tree; SLVT 16.8% of cells
 route_2taps,ee2e62d,2,clock tree,58299,,,4.1,0,19.4,,,placement parasitics; 9292 hold buffers; clk skew 116 ps at SS between registers; tap script of 4d943bd
 route_2taps,ee2e62d,2,global route,59226,,,-244.2,-4396,0.11,0,,sweep write data into the sub-band 0 weight macro through a 58 fF net with 572 ps slew; tap script of 4d943bd
+route_channels,12c0f64,2,detailed placement,51770,14845.1,54.5,13.0,0,,,,wider channels; taps as at 38c839b (one port buffer 34 um from a tap in the W2/W1 channel)
+route_channels,12c0f64,2,clock tree,52964,15034.1,55.2,,,,,,4705 hold buffers after the restitch by clock leaf (9292 before); setup and hold figures of the ORFS report predate the repair hook
+route_channels,12c0f64,2,global route,58047,15427.6,56.7,-2.62,-2.62,-22.99,0,,worst setup scan_en to a clock gate's SE (timed only in the flow); worst hold a scan input left by RSZ-0064
+route_channels,12c0f64,2,detailed route,,,,,,,,2123,stopped after three passes (18518; 2891; 2123 violations) to route the tap-fixed layout
+first_pass,12c0f64,2,detailed placement,51801,14846.4,54.5,23.18,0,,,,tap fix in the channels; signoff --early placement/sdc/constrained/exceptions PASS
+first_pass,12c0f64,2,clock tree,52988,15034.2,55.2,,,,,,4542 hold buffers; ORFS report figures predate the repair hook
+first_pass,12c0f64,2,global route,57901,15419.9,56.6,-19.16,-32.47,7.21,0,,worst setup scan_en to a clock gate's SE (held at 0 in the func mode of sign-off); hold met
+first_pass,12c0f64,2,detailed route,57901,15420,57,,,,,0,8 passes in 51 min on 8 threads (18327; 2764; 2175; 69; 11; 3; 3; 0 violations); 445330 um

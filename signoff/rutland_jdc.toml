@@ -1,6 +1,9 @@
 include = "signoff/rutland_jdc.limits.toml"
 design = "design.json"
 
+# both clocks are divided from one source on the chip, so their phase is fixed
+related_clocks = [["clk", "axil_clk"]]
+
 [files]
 synth = "build/rutland_jdc/results/1_synth.v"
 odb = "build/rutland_jdc/results/6_final.odb"
