@@ -12,6 +12,7 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Instances/Physical/Fill cell" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 save_image -resolution 0.3 $::env(PICTURE)

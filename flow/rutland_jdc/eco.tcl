@@ -35,7 +35,10 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
+# Removing or adding buffers rebuilds nets from global routes, which a
+# routed database does not keep (RSZ-0074), so setup is repaired by Vt swaps,
+# sizing and pin swaps only.
+repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,swap" -skip_last_gasp
 repair_timing -hold -hold_margin 5
 
 # The hold repair can stop on a few endpoints (RSZ-0064). Each of those gets
@@ -96,15 +99,10 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
-estimate_parasitics -global_routing
-eco_report "after repair, global route parasitics on the changed nets,"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
