@@ -143,6 +143,7 @@ picture:
 	PICTURE_ODB=$(RESULTS)/$(if $(wildcard $(RESULTS)/6_final.odb),6_final.odb,3_place.odb) \
 	PICTURE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit $(CURDIR)/flow/lib/picture.tcl
+	convert $(BUILD)/layout.png -resize 560x -colors 32 PNG8:$(CURDIR)/doc/images/layout.png
 
 clean:
 	rm -rf $(BUILD)

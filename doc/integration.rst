@@ -65,5 +65,7 @@ Power
 
 VDD and VSS are the M8 and M9 straps of the block. The chip's bumps feed them
 at a 50 um pitch, and the block's static IR drop is analysed with sources at
-that pitch on its M9 straps. The 3% limit on each rail is the whole budget
+that pitch on its M9 straps. Each bump is taken as a 16 um pad on the nearest
+strap of its net, touching it at three points 7 um apart, so the chip's pads
+must be at least that large and sit on those straps. The 3% limit on each rail is the whole budget
 from bump to cell, so the chip's own drop to the bumps must be counted apart.

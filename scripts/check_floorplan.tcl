@@ -348,11 +348,12 @@ proc clock_port {net} {
   return ""
 }
 
-# the scan inputs and the scan output reachable from a net through buffers
+# the scan inputs and the scan output reachable from a net through buffers,
+# the hold cells, buffers and inverter pairs on the shift paths too
 proc chain_next {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
     set following {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
@@ -368,7 +369,7 @@ proc chain_next {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found $iterm
-        } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
           lappend following [[$inst findITerm Y] getNet]
         }
       }

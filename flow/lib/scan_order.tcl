@@ -122,6 +122,7 @@ proc scan_order {} {
     }
   }
 
+  set buffered 0
   dict for {clock range} $chains {
     lassign $range first last
     set count [expr {$last - $first + 1}]
@@ -194,6 +195,22 @@ proc scan_order {} {
       if {[$old_net getName] eq "scan_out\[$index\]" && [llength [$old_net getITerms]] > 1} {
         $old_net rename "scan_out_${index}_tree"
       }
+
+      # such a port then lost its buffer, so it gets a new one
+      if {[string match *dbBTerm* $sink]} {
+        set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+        $sink connect $port_net
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_buffer_$index"]
+        [$buffer findITerm Y] connect $port_net
+        set core [$block getCoreArea]
+        set y [[$sink getBBox] yCenter]
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {[$core xMax] - [$master getWidth]}] \
+          [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setPlacementStatus PLACED
+        set sink [$buffer findITerm A]
+        incr buffered
+      }
       $sink connect $net
       puts "scan order: chain $index on $clock, $length flops, [llength $band] leaves"
       incr chain
@@ -230,7 +247,7 @@ proc scan_order {} {
       }
     }
   }
-  puts "scan order: $total flops restitched, $removed buffers without load removed"
+  puts "scan order: $total flops restitched, $buffered port buffers added, $removed buffers without load removed"
 }
 
 scan_order

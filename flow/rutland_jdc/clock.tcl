@@ -78,9 +78,8 @@ foreach entry $::store_clock_pins {
   puts "clock: [[$pin getInst] getName] beside [$best getName], [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um away"
   incr index
 }
-global_connect
-
 source [file join [file dirname [info script]] .. lib scan_order.tcl]
+global_connect
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1

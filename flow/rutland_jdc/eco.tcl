@@ -7,8 +7,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-# constraints as after the tree, then the extracted parasitics
+# constraints as after the tree, then the extracted parasitics; setup is
+# repaired in the functional mode, with scan_en held at 0 as sign-off holds it
 set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
 read_sdc $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
@@ -39,6 +41,9 @@ global_route -start_incremental
 # routed database does not keep (RSZ-0074), so setup is repaired by Vt swaps,
 # sizing and pin swaps only.
 repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,swap" -skip_last_gasp
+
+# hold in both modes, so scan_en is let go again
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 
 # The hold repair can stop on a few endpoints (RSZ-0064). Each of those gets

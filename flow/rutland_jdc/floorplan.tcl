@@ -267,3 +267,58 @@ for {set bit 0} {$bit < 256} {incr bit} {
   place_register $register $pin_x $band
 }
 pack_band_rows
+
+# rows under the macros
+# The tap step leaves whole rows under a macro that stands on the core edge,
+# and the power grid's M1 and M2 rails then run through the macro (12 shorts
+# with the macros' M2 obstructions in the first routed block). Each row is
+# cut here around every macro and its halo, before taps and the grid.
+set halo_x [expr {round($halo * $dbu)}]
+set halo_y [expr {round($halo * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set blocked {}
+  dict for {key inst} $stores {
+    set macro [$inst getBBox]
+    if {[$macro yMin] - $halo_y < [$box yMax] && [$box yMin] < [$macro yMax] + $halo_y} {
+      lappend blocked [list [expr {[$macro xMin] - $halo_x}] [expr {[$macro xMax] + $halo_x}]]
+    }
+  }
+  if {[llength $blocked] == 0} {
+    continue
+  }
+  set segments {}
+  set start [$box xMin]
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span left right
+    if {$left > $start} {
+      lappend segments [list $start $left]
+    }
+    set start [expr {max($start, $right)}]
+  }
+  if {$start < [$box xMax]} {
+    lappend segments [list $start [$box xMax]]
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set origin_x [$box xMin]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach segment $segments {
+    lassign $segment left right
+    set first [expr {int(ceil(double($left - $origin_x) / $site_width))}]
+    set last [expr {int(floor(double($right - $origin_x) / $site_width))}]
+    if {$last - $first < 10} {
+      continue
+    }
+    odb::dbRow_create $block ${name}_$index $site [expr {$origin_x + $first * $site_width}] $y \
+      $orient HORIZONTAL [expr {$last - $first}] $site_width
+    incr index
+  }
+  incr cut
+}
+puts "floorplan: cut $cut rows around the macros"

@@ -8,39 +8,59 @@ one set for each group of 16 bins. It is a flat hard macro on ASAP7 at
 1.0 GHz with two taps per reference and six `fakeram_256x128` stores, placed
 four times on the chip.
 
-![Placement at two taps](doc/images/placement.png)
+![Layout at two taps](doc/images/layout.png)
 
-The picture shows the placement at two taps (run `place_2taps`, commit
-099169a), made by `make picture`: the six store macros in one row on the south
-edge, mirrored about the centre channel of the update sequencer, and the
-datapath in the band above them. The design is not signed off: it has been
-taken through the clock tree and global routing, and detailed routing, the GDS
-and the whole sign-off run are open.
+The picture shows the routed layout of run `first_pass` (flow of commit
+12c0f64, ECO of 8d2382a), made by `make picture` with fill cells hidden: the
+six store macros in one row on the south edge, mirrored about the centre
+channel of the update sequencer, the pin channels between the pairs, and the
+datapath in the band above them.
+
+The design is not signed off. The first whole sign-off run on a routed GDS
+(`runs/first_pass.rst`) ended `SIGNOFF FAIL` with 23 checks passed and five
+failed: structure, electrical, slack, routing and ir. Each miss is listed in
+`signoff/pending` with its cause. The structure miss is closed by
+`[[allow]]` entries, and the flow has since changed for the other four
+(rows cut under the macros, port buffers in the scan restitch, repair
+margins, a functional-mode ECO, and bumps modelled as pads). Those changes
+have not yet been through a whole run.
+
+## RTL freeze and outline
+
+The RTL is frozen from commit 8d2382a on, at two taps. From here on every RTL
+change needs a reason from a report, a review or a failing test. The outline
+that 54% starting utilization gives at two taps is:
+
+| | Width | Height | Area |
+|---|---|---|---|
+| Die | 192.456 um | 149.04 um | 28,683.6 um2 |
+| Core | 188.136 um | 144.72 um | 27,227.0 um2 |
+
+Detailed placement fills 54.5% of the core with cells, taps and macros
+(`check_floorplan.tcl`, run `first_pass`).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +7.13 ps setup WNS after placement, TNS 0; -244.2 ps at global route | `place_2taps`, 099169a; `route_2taps`, ee2e62d |
-| Hold | SS and FF, 8 ps | +0.11 ps at FF at global route (estimated parasitics) | `route_2taps`, ee2e62d |
-| Throughput | 1 bin per cycle within a symbol | 1.0 (`bench_bins_per_cycle`) | CI function step, 099169a |
-| Latency | 12 cycles, fixed | 12 in all twelve runs, spread 0 | CI function step, 099169a |
-| Size | about 50,000 placed cells | 52,420 placed (47,770 without taps and end caps) | `place_2taps`, 099169a |
-| Utilization | 54% of the core, cells and macros | 54.7% | `place_2taps`, 099169a |
-| Outline | rectangle, 1.3:1 | core 188.136 x 144.72 um, die 192.456 x 149.04 um | `place_2taps`, 099169a |
-| Vt mix | SLVT at most 28% of cells | 16.8% | `place_2taps`, 099169a |
-| Coverage | 90% of lines and branches | 100% and 100% | CI function step, 099169a |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI function step, 099169a |
-| Static IR drop | 3% per rail | not run | |
-| Routing | no overflow, no violation | global route 0 overflow; detailed route not finished | `route_2taps`, ee2e62d |
-| DRC, LVS | no class of error beyond a stock block's | not run | |
+| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | -2.3 ps setup at SS (one endpoint, the sweep's write data into weight macro 1) | `first_pass` sign-off |
+| Hold | SS and FF, 8 ps | +5.6 ps worst over both modes and corners | `first_pass` sign-off |
+| Accumulator and bypass loops | single cycle at SS | accumulators +219.8 ps or more, bypass +31.9 ps | `first_pass`, `routed_reports.sh` |
+| Throughput | 1 bin per cycle within a symbol | 1.0 (`bench_bins_per_cycle`) | `first_pass` sign-off |
+| Latency | 12 cycles, fixed | 12 in all twelve runs, spread 0 | `first_pass` sign-off |
+| Size | about 50,000 placed cells | 51,801 placed, 57,901 after the tree and repairs; 48,796 synthesized | `first_pass` |
+| Utilization | 54% starting | 54.5% after detailed placement | `first_pass` |
+| Vt mix | SLVT at most 28% of cells | 15.5% in the final layout | `first_pass`, `check_floorplan.tcl` |
+| Coverage | 90% of lines and branches | 100% and 100%, no exclusion | `first_pass` sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | pass (29 of 30 and 20 of 20 in CI) | `first_pass` sign-off |
+| Static IR drop | 3% per rail | VDD passes, VSS 4.43% with one source point a bump | `first_pass` sign-off |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations; 12 rail shorts under the macros | `first_pass` sign-off |
+| DRC, LVS | no class of error beyond a stock block's | both pass (LVS traces metal to pins; the kit has no LVS deck) | `first_pass` sign-off |
+| Power | | 60.5 mW on the bench workload | `first_pass` sign-off |
 
-The placement figures predate commit f1a2fb8, which adds 19 taps beside the
-sample-bus flops; on a clean build of that flow global placement still has
-WNS 0 at SS and the early run's tap rule passes. The run records are in
-`runs/` (`runs.csv` and one `.rst` a decisive run).
-Figures from the RTL testbench come from `signoff run --only
-lock,design,bench,coverage,mutants` on a clean clone at the commit named.
+`runs/runs.csv` holds the table of runs and `runs/signoff.csv` the figures of
+the last recorded sign-off run. Figures from the testbench in CI come from
+`signoff run --only lock,design,bench,coverage,mutants` on a clean clone.
 
 ## Documents
 
@@ -87,22 +107,16 @@ with `python3 model/make_cases.py`.
 
 ## Open items
 
-- Detailed routing, fill, GDS, hand-off views and the whole sign-off run in
-  both modes have not been completed. The clock tree and global route
-  (`runs/route_2taps.rst`) were run on the layout from before the tap fix, and
-  global route misses setup by 244 ps on the sweep's write data into the
-  sub-band 0 weight macro.
+- The five sign-off misses of run `first_pass` in `signoff/pending`. The
+  flow changes made for them have not yet been through a whole run.
+- `check_floorplan.tcl` on the final database: the chains on `clk` hold 205
+  to 220 flops, not within one flop of each other, because the restitch by
+  clock leaf cuts chains at leaf boundaries. `make signoff` fails on it.
+- The ECO stage cannot insert or remove buffers on the routed database
+  (RSZ-0074), so it repairs setup by sizing and Vt swaps only.
 - The mutant at `rtl/jdc_stream.v` line 75 (the prefetch request's
   `~s_bin_tlast` term stuck at one) survives every run. A directed framing
   section closes symbols at a group's bins 7 to 9 followed at once by the next
   symbol and still does not catch it, and the tool's equivalence proof ran out
   of time, so it may change nothing at the ports.
-- The four-state reset simulation (`scripts/reset_xcheck.sh`) and the scan
-  shift simulation (`scripts/scan_shift.sh`) pass on the RTL and on the
-  two-tap global placement and clock tree. `make signoff` runs them on the
-  final netlist, which does not exist yet.
-- Gate-level simulation, equivalence, crossings and timing sign-off have not
-  been run.
-- The timing ECO script (`flow/rutland_jdc/eco.tcl`) is written for the
-  routed database and has not been run, since no routed database exists yet.
-  It has no make target.
+- The hand-off views (LEF, Liberty at SS and FF) are not written yet.
