@@ -116,7 +116,8 @@ enable of the clock gates.
 ``ir``: VSS drops 4.43% near the W2/W1 channel, with each bump modelled as one
 source point on its strap. Each bump is now modelled as a 16 um pad touching
 its strap at three points, which the integration notes make a condition on
-the chip's pads.
+the chip's pads. With that model, ``signoff run --only ir`` on the same layout
+passed with 2.78% (19.5 mV) on the worse rail.
 
 Loops and clocks
 ----------------
