@@ -16,3 +16,4 @@ first_pass,12c0f64,2,detailed placement,51801,14846.4,54.5,23.18,0,,,,tap fix in
 first_pass,12c0f64,2,clock tree,52988,15034.2,55.2,,,,,,4542 hold buffers; ORFS report figures predate the repair hook
 first_pass,12c0f64,2,global route,57901,15419.9,56.6,-19.16,-32.47,7.21,0,,worst setup scan_en to a clock gate's SE (held at 0 in the func mode of sign-off); hold met
 first_pass,12c0f64,2,detailed route,57901,15420,57,,,,,0,8 passes in 51 min on 8 threads (18327; 2764; 2175; 69; 11; 3; 3; 0 violations); 445330 um
+first_pass,8d2382a,2,final after ECO,57897,6866.4,56.6,-2.27,-2.27,5.6,0,0,whole sign-off run: SIGNOFF FAIL with structure; electrical; slack; routing (12 rail shorts); ir (VSS 4.43%) failed and 23 checks passed; area is sign-off's cell area
