@@ -17,3 +17,9 @@ first_pass,12c0f64,2,clock tree,52988,15034.2,55.2,,,,,,4542 hold buffers; ORFS 
 first_pass,12c0f64,2,global route,57901,15419.9,56.6,-19.16,-32.47,7.21,0,,worst setup scan_en to a clock gate's SE (held at 0 in the func mode of sign-off); hold met
 first_pass,12c0f64,2,detailed route,57901,15420,57,,,,,0,8 passes in 51 min on 8 threads (18327; 2764; 2175; 69; 11; 3; 3; 0 violations); 445330 um
 first_pass,8d2382a,2,final after ECO,57897,6866.4,56.6,-2.27,-2.27,5.6,0,0,whole sign-off run: SIGNOFF FAIL with structure; electrical; slack; routing (12 rail shorts); ir (VSS 4.43%) failed and 23 checks passed; area is sign-off's cell area
+second_pass,cf27318,2,detailed placement,51808,14846.6,54.5,15.02,0,,,,rows cut around the macros
+second_pass,cf27318,2,clock tree,52988,15034.3,55.2,,,,,,4814 hold buffers; 22 scan_out port buffers added by the restitch
+second_pass,cf27318,2,global route,58241,15451.7,56.8,-36.95,-90.97,10.03,0,,worst setup scan_en to the clock gates' test enables (timed only in the flow)
+second_pass,cf27318,2,detailed route,58241,,,,,,,0,8 passes in 48 min on 8 threads; 445994 um
+second_pass,cf27318,2,final before ECO,53862,6897.3,56.8,-40.76,-487,-2.55,0,0,sign-off: slack failed (31 setup endpoints on the sweep's write data; one hold at FF); routing; electrical; ir; structure pass
+second_pass,cf27318,2,final after ECO,53862,6898.2,56.8,-31.54,-219,7.15,0,0,sign-off: 24 passed; slack open (23 setup endpoints); ECO 15 resized; 7 hold buffers; 56 nets routed again

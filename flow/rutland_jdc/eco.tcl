@@ -107,7 +107,37 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop on a pin that lost its access point to a resized
+# neighbour (DRT-1231), on a net that was not touched. That net loses its
+# wires too and the route is run again.
+for {set attempt 0} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "eco: [$net getName] routed again for $pin_name"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }

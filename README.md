@@ -10,20 +10,20 @@ four times on the chip.
 
 ![Layout at two taps](doc/images/layout.png)
 
-The picture shows the routed layout of run `first_pass` (flow of commit
-12c0f64, ECO of 8d2382a), made by `make picture` with fill cells hidden: the
-six store macros in one row on the south edge, mirrored about the centre
-channel of the update sequencer, the pin channels between the pairs, and the
-datapath in the band above them.
+The picture shows the routed layout of run `second_pass` (flow of commit
+cf27318, ECO of the commit that adds `runs/second_pass.rst`), made by `make
+picture` with fill cells hidden: the six store macros in one row on the south
+edge, mirrored about the centre channel of the update sequencer, the pin
+channels between the pairs, and the datapath in the band above them.
 
-The design is not signed off. The first whole sign-off run on a routed GDS
-(`runs/first_pass.rst`) ended `SIGNOFF FAIL` with 23 checks passed and five
-failed: structure, electrical, slack, routing and ir. Each miss is listed in
-`signoff/pending` with its cause. The structure miss is closed by
-`[[allow]]` entries, and the flow has since changed for the other four
-(rows cut under the macros, port buffers in the scan restitch, repair
-margins, a functional-mode ECO, and bumps modelled as pads). Those changes
-have not yet been through a whole run.
+The design is not signed off. The last whole sign-off run, on the routed GDS
+of `second_pass` after the ECO (`runs/second_pass.rst`), passed 24 checks
+and left one open item, listed in `signoff/pending`: setup misses by 31.5 ps
+at SS on 23 endpoints, all on the sweep's write data from the sequencer's
+step registers into the weight macros and the bypass. With the pending list
+as committed, that run's verdict is `SIGNOFF OPEN`. The first pass
+(`runs/first_pass.rst`) found the rail shorts, slew, port-buffer, structure
+and IR misses that the second pass closed.
 
 ## RTL freeze and outline
 
@@ -37,26 +37,32 @@ that 54% starting utilization gives at two taps is:
 | Core | 188.136 um | 144.72 um | 27,227.0 um2 |
 
 Detailed placement fills 54.5% of the core with cells, taps and macros
-(`check_floorplan.tcl`, run `first_pass`).
+(`check_floorplan.tcl`, runs `first_pass` and `second_pass`).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | -2.3 ps setup at SS (one endpoint, the sweep's write data into weight macro 1) | `first_pass` sign-off |
-| Hold | SS and FF, 8 ps | +5.6 ps worst over both modes and corners | `first_pass` sign-off |
-| Accumulator and bypass loops | single cycle at SS | accumulators +219.8 ps or more, bypass +31.9 ps | `first_pass`, `routed_reports.sh` |
-| Throughput | 1 bin per cycle within a symbol | 1.0 (`bench_bins_per_cycle`) | `first_pass` sign-off |
-| Latency | 12 cycles, fixed | 12 in all twelve runs, spread 0 | `first_pass` sign-off |
-| Size | about 50,000 placed cells | 51,801 placed, 57,901 after the tree and repairs; 48,796 synthesized | `first_pass` |
-| Utilization | 54% starting | 54.5% after detailed placement | `first_pass` |
-| Vt mix | SLVT at most 28% of cells | 15.5% in the final layout | `first_pass`, `check_floorplan.tcl` |
-| Coverage | 90% of lines and branches | 100% and 100%, no exclusion | `first_pass` sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | pass (29 of 30 and 20 of 20 in CI) | `first_pass` sign-off |
-| Static IR drop | 3% per rail | VDD passes, VSS 4.43% with one source point a bump | `first_pass` sign-off |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations; 12 rail shorts under the macros | `first_pass` sign-off |
-| DRC, LVS | no class of error beyond a stock block's | both pass (LVS traces metal to pins; the kit has no LVS deck) | `first_pass` sign-off |
-| Power | | 60.5 mW on the bench workload | `first_pass` sign-off |
+All figures are from the whole sign-off run of `second_pass` after the ECO,
+and from the project's scripts on the same database, unless a row says
+otherwise.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | -31.5 ps setup at SS, 23 endpoints, -219 ps in all (open) |
+| Hold | SS and FF, 8 ps | +7.1 ps worst over both modes and corners |
+| Accumulator loops | single cycle at SS | +209.5 ps or more (`report_loops.tcl`) |
+| Bypass into the next-group weight register | single cycle at SS | -6.1 ps on the update data, +30.3 ps on the select (`report_loops.tcl`) |
+| Clocks | a built tree; port registers within 30 ps of the mean | pass; latency 321 ps, skew 64 ps, port skew 32 ps, clock slew 37.9 ps |
+| Throughput | 1 bin per cycle within a symbol | 1.0 |
+| Latency | 12 cycles, fixed | 12 in all twelve runs, spread 0 |
+| Size | about 50,000 placed cells | 51,808 after detailed placement, 53,862 placed in the final layout without fill and taps; 48,796 synthesized |
+| Utilization | 54% starting | 54.5% after detailed placement (`check_floorplan.tcl`) |
+| Vt mix | SLVT at most 28% of cells | 15.4% of 58,242 cells (`check_floorplan.tcl`) |
+| Coverage | 90% of lines and branches | 100% and 100%, no exclusion |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% |
+| Static IR drop | 3% per rail | 2.78% (19.5 mV) on the worse rail, bumps modelled as 16 um pads |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations, no open or short |
+| DRC, LVS | no class of error beyond a stock block's | both pass (LVS traces metal to pins; the kit has no LVS deck) |
+| Power | | 60.4 mW on the bench workload, 41.0 mW of it in the macros |
 
 `runs/runs.csv` holds the table of runs and `runs/signoff.csv` the figures of
 the last recorded sign-off run. Figures from the testbench in CI come from
@@ -107,13 +113,22 @@ with `python3 model/make_cases.py`.
 
 ## Open items
 
-- The five sign-off misses of run `first_pass` in `signoff/pending`. The
-  flow changes made for them have not yet been through a whole run.
+- Setup at SS (`signoff/pending`): the sweep's write data into the weight
+  macros of sub-bands 1 and 2 and through the bypass misses by up to 31.5 ps.
+  Those macros' pins face the channel on the far side of the sub-band 0
+  macro from the sequencer. A write-data register near that channel, or a
+  macro order that puts their pins next to the sequencer, is the fix; neither
+  is made.
+- `report_clocks.tcl`: five macro clock pins arrive 2 to 8 ps after the
+  latest `clk` register at SS, since each hangs on its own buffer from a
+  leaf's input.
 - `check_floorplan.tcl` on the final database: the chains on `clk` hold 205
-  to 220 flops, not within one flop of each other, because the restitch by
-  clock leaf cuts chains at leaf boundaries. `make signoff` fails on it.
-- The ECO stage cannot insert or remove buffers on the routed database
-  (RSZ-0074), so it repairs setup by sizing and Vt swaps only.
+  to 217 flops, not within one flop of each other, because the restitch by
+  clock leaf cuts chains at leaf boundaries.
+- `make signoff` therefore fails on the sign-off run's open item and on these
+  two scripts.
+- The ECO stage cannot insert or remove buffers on the routed database for
+  setup (RSZ-0074), so it repairs setup by sizing and Vt swaps only.
 - The mutant at `rtl/jdc_stream.v` line 75 (the prefetch request's
   `~s_bin_tlast` term stuck at one) survives every run. A directed framing
   section closes symbols at a group's bins 7 to 9 followed at once by the next
