@@ -54,7 +54,8 @@ Scan
 ----
 
 The block has 24 scan chains. Chains 0 to 21 shift on ``clk`` and chains 22 and
-23 on ``axil_clk``, each with at most 400 flops. ``scan_in`` pins are on the west
+23 on ``axil_clk``, each with at most 400 flops (205 to 217 on ``clk`` and 131
+and 132 on ``axil_clk`` in the current layout). ``scan_in`` pins are on the west
 edge and ``scan_out`` pins on the east. ``scan_en`` is also the test enable of
 every clock gate, and must be held low in functional mode. The scan flops of
 the library have only an inverting output, so each flop inverts the data that

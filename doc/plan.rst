@@ -236,6 +236,10 @@ three-tap layout as well, in which the weight macros stand along the south
 edge from the west and the gradient macros along the north edge from the
 east, with sample stage one under the north macros.
 
+The rows are cut around each macro and its 1.08 um halo before the taps and
+the power grid, so that the M1 and M2 rails stop at the keep-outs rather than
+run through the macros that stand on the core edge.
+
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps over the core and the macros, and M8 and M9 straps that are the block's
 supply pins. The macros' M4 supply pins are joined by the M5 straps.

@@ -111,8 +111,10 @@ second route ended with 0 violations after 8 passes.
 
 The run after the ECO ended ``SIGNOFF FAIL`` with 24 checks passed, slack
 open, and the electrical, routing and ir checks failing only on the stale
-pending rows, which are now removed. With them gone the verdict is
-``SIGNOFF OPEN``::
+pending rows, which are now removed. Run again with the pending list as
+committed, on the same database, the verdict was ``SIGNOFF OPEN rutland_jdc
+(not signed off): 28 passed; open: slack``, and the record check passed
+against ``runs/signoff.csv``::
 
     fail setup/func/SS: -0.031538 ns (at least 0), u_core.u_sequencer.part_steps[16]$_DFFE_PP_/QN to
          u_core.weight_store[0].u_port.u_sram.narrow.u_macro/wd_in[114]; 23 of 10696 endpoints miss, by 0.219 ns in all

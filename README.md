@@ -21,7 +21,8 @@ of `second_pass` after the ECO (`runs/second_pass.rst`), passed 24 checks
 and left one open item, listed in `signoff/pending`: setup misses by 31.5 ps
 at SS on 23 endpoints, all on the sweep's write data from the sequencer's
 step registers into the weight macros and the bypass. With the pending list
-as committed, that run's verdict is `SIGNOFF OPEN`. The first pass
+as committed, a whole run on that database gives `SIGNOFF OPEN` (28 checks
+passed, slack open). The first pass
 (`runs/first_pass.rst`) found the rail shorts, slew, port-buffer, structure
 and IR misses that the second pass closed.
 
