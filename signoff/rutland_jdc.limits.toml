@@ -101,3 +101,9 @@ max = 12
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: core 188.136 x 144.72 um (1.3:1) at 54% starting
+# utilization with two taps, inside a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 28684
