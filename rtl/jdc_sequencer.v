@@ -45,7 +45,10 @@ module jdc_sequencer #(
     reg  [7:0]       group;
     reg  [16*TAPS-1:0] part_steps;
     reg  [WIDTH-1:0] weight_word;
-    reg  [WIDTH-1:0] gradient_word;
+    reg  [WIDTH-1:0] shifted_word;
+    reg  [PARTS-1:0] round_bits;
+    wire [WIDTH-1:0] shifted_read;
+    wire [PARTS-1:0] round_read;
     reg  [WIDTH-1:0] weight_read;
     reg  [WIDTH-1:0] gradient_read;
 
@@ -95,19 +98,22 @@ module jdc_sequencer #(
     end
 
     // weight update per part, rhu(G, s) = (G >>> s) + G[s-1]
+    // The shift and the rounding bit are taken from the read word in CAPTURE
+    // and registered with the weight word, so that WRITE holds only the add
+    // and the saturation ahead of the macros' write data and the bypass.
     generate
         for (p = 0; p < PARTS; p = p + 1) begin : part
             wire [3:0]         step;
             wire signed [15:0] gradient;
             wire signed [15:0] shifted;
-            wire               round;
             wire [16:0]        total;
 
             assign step = part_steps[4*p+3:4*p];
-            assign gradient = gradient_word[16*p+15:16*p];
+            assign gradient = gradient_read[16*p+15:16*p];
             assign shifted = gradient >>> step;
-            assign round = (step != 4'd0) & gradient[step - 4'd1];
-            assign total = {weight_word[16*p+15], weight_word[16*p+15:16*p]} + {shifted[15], shifted} + {16'd0, round};
+            assign shifted_read[16*p+15:16*p] = shifted;
+            assign round_read[p] = (step != 4'd0) & gradient[step - 4'd1];
+            assign total = {weight_word[16*p+15], weight_word[16*p+15:16*p]} + {shifted_word[16*p+15], shifted_word[16*p+15:16*p]} + {16'd0, round_bits[p]};
             assign sweep_data[16*p+15:16*p] = (total[16] == total[15]) ? total[15:0] : {total[16], {15{~total[16]}}};
         end
     endgenerate
@@ -195,11 +201,13 @@ module jdc_sequencer #(
         end
     endgenerate
 
-    // words of the sweep
+    // words of the sweep: the weight word, and the gradient word shifted by
+    // its step with its rounding bit
     always @(posedge gated_clk) begin
         if (phase == CAPTURE) begin
             weight_word <= weight_read;
-            gradient_word <= gradient_read;
+            shifted_word <= shifted_read;
+            round_bits <= round_read;
         end
     end
 

@@ -3,7 +3,6 @@
 # buffers on almost every scan input (3,457 of the 5,924 hold endpoints of
 # the first tree). Once the tree is built each domain is stitched again, one
 # leaf after another, so that most shift paths start and end on one leaf.
-# Each chain is a band of leaves from south to north, stitched west to east.
 
 proc scan_order_driver {net} {
   foreach iterm [$net getITerms] {
@@ -147,19 +146,32 @@ proc scan_order {} {
       error "scan order: $flops flops on $clock exceed $count chains of 400"
     }
 
-    # bands of leaves from south to north
-    set groups [lsort -real -index 2 $groups]
+    # The longest chain sets the shift time, so each chain is a band of
+    # leaves from south to north with exactly its share of the flops. A leaf
+    # that spans two bands is split by y, so that both parts still share a
+    # leaf, and each band is stitched west to east.
     set bands {}
     set band {}
-    set taken 0
     set chain 0
-    foreach group $groups {
-      lappend band $group
-      incr taken [llength [lindex $group 3]]
-      if {$chain < $count - 1 && $taken >= ($chain + 1) * $flops / $count} {
-        lappend bands $band
-        set band {}
-        incr chain
+    set quota [expr {$flops / $count + ($chain < $flops % $count ? 1 : 0)}]
+    foreach group [lsort -real -index 2 $groups] {
+      set members [lsort -integer -index 2 [lindex $group 3]]
+      while {[llength $members]} {
+        if {[llength $members] <= $quota || $chain == $count - 1} {
+          lappend band $members
+          incr quota -[llength $members]
+          set members {}
+        } else {
+          lappend band [lrange $members 0 [expr {$quota - 1}]]
+          set members [lrange $members $quota end]
+          set quota 0
+        }
+        if {$quota == 0 && $chain < $count - 1} {
+          lappend bands $band
+          set band {}
+          incr chain
+          set quota [expr {$flops / $count + ($chain < $flops % $count ? 1 : 0)}]
+        }
       }
     }
     lappend bands $band
@@ -170,20 +182,31 @@ proc scan_order {} {
     set chain 0
     foreach band $bands {
       set index [expr {$first + $chain}]
+      set parts {}
+      foreach members $band {
+        set x 0.0
+        foreach member $members {
+          set x [expr {$x + [lindex $member 1]}]
+        }
+        lappend parts [list [expr {$x / [llength $members]}] [lsort -integer -index 1 $members]]
+      }
+      set members {}
+      foreach part [lsort -real -index 0 $parts] {
+        foreach member [lindex $part 1] {
+          lappend members [lindex $member 0]
+        }
+      }
       lassign [dict get $ends $index] net sink
       set length 0
-      foreach group [lsort -real -index 1 $band] {
-        foreach member [lindex $group 3] {
-          set inst [lindex $member 0]
-          [$inst findITerm SI] connect $net
-          set output [$inst findITerm QN]
-          set net [$output getNet]
-          if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_chain_${index}_[$inst getName]"]
-            $output connect $net
-          }
-          incr length
+      foreach inst $members {
+        [$inst findITerm SI] connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "scan_chain_${index}_[$inst getName]"]
+          $output connect $net
         }
+        incr length
       }
       if {$length > 400} {
         error "scan order: chain $index has $length flops"
@@ -212,7 +235,7 @@ proc scan_order {} {
         incr buffered
       }
       $sink connect $net
-      puts "scan order: chain $index on $clock, $length flops, [llength $band] leaves"
+      puts "scan order: chain $index on $clock, $length flops"
       incr chain
     }
   }

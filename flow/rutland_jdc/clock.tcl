@@ -37,9 +37,12 @@ proc clock_root {net} {
 }
 
 # Each macro gets a buffer of its own beside its clock pin, driven from the
-# input of the nearest leaf buffer of its clock, so that it is clocked at the
-# leaves' latency. The pin's 25 fF hung straight on a leaf slowed that leaf,
-# and three macros on one leaf were clocked 250 ps after the registers.
+# net one level above the nearest leaf buffer of its clock, so that it is
+# clocked a buffer ahead of that leaf's registers. Read data leaves a macro
+# 218 ps after its clock, and its inputs come from registers, so the early
+# edge goes to the read paths and to the macros' input hold. The pin's 25 fF
+# hung straight on a leaf slowed that leaf, and three macros on one leaf were
+# clocked 250 ps after the registers.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -67,15 +70,25 @@ foreach entry $::store_clock_pins {
       set best $leaf
     }
   }
+  set source [[$best findITerm A] getNet]
+  set parent ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent ne ""} {
+    set source [[$parent findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_store_$index]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   set net [odb::dbNet_create $block clknet_store_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "clock: [[$pin getInst] getName] beside [$best getName], [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um away"
+  puts "clock: [[$pin getInst] getName] from [$source getName], above [$best getName] [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um away"
   incr index
 }
 source [file join [file dirname [info script]] .. lib scan_order.tcl]
