@@ -64,7 +64,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route final eco signoff \
+.PHONY: all synth floorplan global-place place cts global-route route final eco handoff signoff \
 	ci-flow checks check-floorplan picture ci clean
 
 all: place
@@ -103,10 +103,16 @@ eco: final
 	$(call stage,eco,$(ECO_INPUTS),$(STAMPS)/final,$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 		$(LAYOUT) do-6_report && $(LAYOUT) do-gds)
 
+# views for chip integration, from the final database
+handoff: eco
+	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff
+
 # Every check runs, and the target fails afterwards if any of them failed.
+# The views come first, since sign-off holds the committed ones equal to them.
 signoff: eco
 	@mkdir -p $(CURDIR)/build/signoff
 	@failed=""; \
+	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff || failed="$$failed handoff"; \
 	signoff run signoff/rutland_jdc.toml --out build/signoff/rutland_jdc -j $(NUM_CORES) || failed="$$failed signoff"; \
 	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit $(CURDIR)/flow/lib/final_netlist.tcl \
 		> $(BUILD)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
@@ -117,6 +123,9 @@ signoff: eco
 		CHECK_ODB=$(RESULTS)/6_final.odb CHECK_FINAL=1 > /dev/null 2>&1; \
 	test -f $(BUILD)/reports/check_floorplan.pass || failed="$$failed check_floorplan"; \
 	scripts/routed_reports.sh || failed="$$failed routed_reports"; \
+	ROUTED_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
+		> $(BUILD)/reports/hold_buffers.txt 2>&1 && grep -qx "hold_buffers: PASS" $(BUILD)/reports/hold_buffers.txt \
+		|| failed="$$failed hold_buffers"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

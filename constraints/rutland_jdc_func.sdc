@@ -61,7 +61,13 @@ set register_outputs [get_ports {
 set register_reset [get_ports axil_rst_n]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave clk and axil_clk undriven, because write_timing_model
+# adds a clock port's driver to every arc and the chip drives them itself.
+if {[info exists ::VIEW_MODE]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [concat $result_outputs $sample_outputs]
 set_load 5 [concat $register_outputs $core_scan_out $register_scan_out]
 set_load 4 $bin_ready

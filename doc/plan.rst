@@ -89,7 +89,13 @@ symbol whose update is due.
 No path runs from SRAM read data to SRAM write data in one cycle. The macro's
 timing view is typical only, with 218 ps from clock to output (240 ps with the
 10% derate that its single view needs), and the macros of one sub-band can be
-120 um apart, so read words are registered before any addition.
+120 um apart, so read words are registered before any addition. The sweep
+reads a group in READ and takes the words in CAPTURE, where the gradient word
+is also shifted by its step and its rounding bit is taken. WRITE then holds
+only the add and the saturation ahead of the weight macros' write data and the
+bypass. With the shift in WRITE, those paths missed by 31.5 ps at SS in the
+layout, since the weight macros of sub-bands 1 and 2 have their pins 35 to
+50 um from the sequencer.
 
 Clocks and resets
 -----------------
@@ -117,8 +123,19 @@ sequencer between sweeps and clears, and the register file between accesses.
 Each enable also contains every event that its registers must take.
 
 The SRAM clock pins join the register tree rather than a separate macro tree,
-so that the macros and the flops that talk to them are balanced. Registers on
+so that the macros and the flops that talk to them are balanced. Each macro
+is driven by a buffer of its own from the tree level above the nearest leaf,
+which clocks it about one buffer delay (30 to 40 ps at SS) ahead of that
+leaf's registers and inside the range of the register arrivals. The early
+edge suits both sides of a macro. Its read data leaves 218 ps after the clock
+(240 ps with the derate) and feeds the longest paths out of the macros,
+while its inputs come from registers and need 50 ps of hold. Registers on
 port paths must arrive within 30 ps of the tree's mean.
+
+Hold is repaired to 10 ps of slack, counted after the 8 ps uncertainty,
+through the flow, and to 8 ps in the timing ECO on the routed block. Flat timing of the four copies
+on the chip reads a block's own hold 4 to 6 ps worse than the block alone,
+so the block keeps at least 6 ps of hold slack at sign-off.
 
 Timing budgets
 --------------
@@ -167,7 +184,10 @@ Once the clock tree is built, each domain is stitched again one leaf buffer
 after another. Each chain is then a band of leaves from south to north, taken
 west to east, so that almost every shift path starts and ends on one leaf and
 needs no hold buffer. Stitched by location alone, 3,457 of the first tree's
-5,924 hold endpoints were scan inputs.
+5,924 hold endpoints were scan inputs. The longest chain sets the shift time,
+so every band takes exactly its share of the domain's flops, and a leaf on
+the boundary of two bands is split between them by height. The chains of one
+clock then differ by one flop at most.
 
 Size and outline
 ----------------

@@ -69,3 +69,20 @@ names = ["s_bin_tdata[149]", "s_bin_tdata[150]", "s_bin_tdata[151]", "s_bin_tdat
          "s_bin_tdata[153]", "s_bin_tdata[154]", "s_bin_tdata[155]", "s_bin_tdata[156]",
          "s_bin_tdata[157]", "s_bin_tdata[158]", "s_bin_tdata[159]"]
 reason = "bits 159 to 149 of the input word are reserved and not read by the specification"
+
+# hand-off views, written by scripts/handoff.sh from the final database
+[[rebuilt]]
+committed = "views/rutland_jdc.lef"
+built = "build/handoff/rutland_jdc.lef"
+
+[[rebuilt]]
+committed = "views/rutland_jdc_SS.lib"
+built = "build/handoff/rutland_jdc_SS.lib"
+
+[[rebuilt]]
+committed = "views/rutland_jdc_FF.lib"
+built = "build/handoff/rutland_jdc_FF.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/handoff/pin_order.csv"

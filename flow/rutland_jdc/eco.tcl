@@ -35,16 +35,22 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# A buffer is built from its net's global route, which a routed database
+# does not keep (RSZ-0074), so every net is routed globally first. The
+# detailed wires stay, and only the nets that the repair changes lose them.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion
 global_route -start_incremental
-# Removing or adding buffers rebuilds nets from global routes, which a
-# routed database does not keep (RSZ-0074), so setup is repaired by Vt swaps,
-# sizing and pin swaps only.
-repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,swap" -skip_last_gasp
+
+# Rerouting the changed nets cost up to 35 ps of the repaired slack, so setup
+# is repaired with 10 ps to spare. Hold keeps the flow's margin less 2 ps,
+# which leaves the 6 ps that flat timing of the four copies can take.
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 
 # hold in both modes, so scan_en is let go again
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 
 # The hold repair can stop on a few endpoints (RSZ-0064). Each of those gets
 # a buffer of its own in front of its pin, up to three rounds.
