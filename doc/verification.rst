@@ -126,12 +126,13 @@ period with its rising edges on those of ``clk``.
    * - ``+test=reset_timing``
      - Resets at their minimum lengths in mid-traffic, resets in every cycle
        of an indirect access, ``START`` with the core in reset, and accesses
-       just after a core reset and at the end of the clear. See below.
+       just after a core reset and at the end of the clear, and a sweep
+       held up by a short symbol. See below.
      - Resets, Meeting points, B1, L4, S6
 
 The run ``reset_timing`` sends short symbols whose references are zero, so
 that the weights play no part and every output word follows from the
-equalizer and slicer rules alone. Codes 7 to 15 are not used. The run has four
+equalizer and slicer rules alone. Codes 7 to 15 are not used. The run has five
 parts:
 
 * While bins and register writes and reads flow, each reset is applied alone
@@ -155,6 +156,65 @@ parts:
   released, and in each cycle from 10 cycles before to 2 cycles after the
   port opened in the previous part. Each must complete with ``DONE``. The
   write must stand after the clear, and the read must return zero.
+* A sweep is held up by a short symbol (see Prefetch at a closing bin). At
+  update interval 0, a 40-bin adapting symbol makes an update due, a 25-bin
+  symbol with adaptation disabled closes at bin 8 of group 1 while that sweep
+  runs, and a 1-bin adapting symbol makes the next update due. The first bin
+  of the 40-bin symbol that follows must be accepted exactly 2,282 cycles
+  after the short symbol's closing bin.
+
+Prefetch at a closing bin
+-------------------------
+
+The stream unit asks for the next group's weight word at bin 8 of every group,
+except when that bin closes the symbol (the ``~s_bin_tlast`` term of the
+prefetch request). Without that exception the design reads group g+1 when a
+symbol closes at bin 8 of group g (accepted at edge c), and the pending read
+holds back the reload of sub-band 0, group 0 by one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Design
+     - Without the exception
+   * - c+1
+     - no weight read
+     - read of group g+1
+   * - c+2
+     - reload read, when no update is due
+     - group g+1 loaded, reload held back
+   * - c+3
+     - reload word loaded
+     - reload read
+   * - c+4
+     - ``first_ready`` set
+     - reload word loaded
+   * - c+5
+     -
+     - ``first_ready`` set
+
+From c+5 on both hold the same state, and the port cannot reopen until the
+closing total has reached its macro, 15 cycles after c at the earliest. The
+output words, their order and their latency are therefore the same. The
+extra read shows at the ports only through the sweep. A stream read of a
+macro whose word the sequencer is reading or writing makes the sweep wait
+one cycle (Meeting points), so the read at c+1 and the late reload can hold
+back a sweep that runs under the short symbol in sub-band 0. Later stream and
+gradient accesses can cancel that delay, and do so whenever the short symbol
+adapts and makes an update due. With adaptation disabled the sweep ends 1 to
+3 cycles later, and so do ``STATUS.SWEEP``, the ``SWEEPS`` count and the
+reopening of the port behind the next sweep.
+
+The specification leaves the length of a held sweep open, so the 2,282
+cycles of the fifth part of ``reset_timing`` are this design's own figure,
+measured on the RTL. The part catches the mutant that drops the exception
+(2,285 cycles), and it will also fail on any change to the prefetch position
+or to the gradient store's timing, which must then measure the figure again.
+The argument above is a trace of the RTL, not a proof: no formal check of
+it is part of the project, and a difference at the ports needs the 256-cycle
+clear and a whole sweep, about 2,700 cycles. The mutant stays listed as a
+weakness for any case that the fifth part does not reach.
 
 Checks
 ------

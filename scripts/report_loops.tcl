@@ -79,13 +79,16 @@ for {set lane 0} {$lane < 2 * $taps} {incr lane} {
 
 set next_word [get_cells -quiet u_core.u_weight_regs.next_word*]
 set next_gate [get_cells -quiet u_core.u_weight_regs.u_next_gate.u_icg]
-set sweep_words [get_cells -quiet {u_core.u_sequencer.weight_word* u_core.u_sequencer.gradient_word* u_core.u_sequencer.part_steps*}]
+set sweep_words [get_cells -quiet {u_core.u_sequencer.weight_word* u_core.u_sequencer.shifted_word* u_core.u_sequencer.round_bits*}]
 set sweep_state [get_cells -quiet {u_core.u_sequencer.phase* u_core.u_sequencer.group* u_core.u_sequencer.subband* u_core.u_sequencer.sweep_active* u_core.u_sequencer.due*}]
 lappend loops "bypass update data" $sweep_words $next_word
 lappend loops "bypass update select" $sweep_state [concat $next_word $next_gate]
 
 if {[llength $next_word] != 64 * $taps} {
   fail "next-group weight register has [llength $next_word] bits, not [expr {64 * $taps}]"
+}
+if {[llength $sweep_words] != 132 * $taps} {
+  fail "sweep word registers have [llength $sweep_words] bits, not [expr {132 * $taps}]"
 }
 if {![llength $next_gate]} {
   fail "next-group clock gate u_core.u_weight_regs.u_next_gate.u_icg not found"

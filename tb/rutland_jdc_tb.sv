@@ -10,6 +10,7 @@ module rutland_jdc_tb;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
   localparam logic [7:0] ADDR_CHANNELS = 8'h08;
+  localparam logic [7:0] ADDR_INTERVAL = 8'h0C;
   localparam logic [7:0] ADDR_STEP = 8'h10;
   localparam logic [7:0] ADDR_STATUS = 8'h14;
   localparam logic [7:0] ADDR_IND_ADDR = 8'h20;
@@ -1184,6 +1185,42 @@ module rutland_jdc_tb;
     end
   endtask
 
+  // cycles from a short symbol's closing bin to the first bin of the symbol after next, as this design
+  // arbitrates the sweep that runs under them. the short symbol closes at bin 8 of group 1 with adaptation
+  // disabled, and the 1-bin symbol after it makes an update due, so the port reopens only when the second
+  // sweep has written sub-band 0, group 0.
+  localparam longint HELD_SWEEP_CYCLES = 2282;
+
+  task automatic held_sweep(output longint length);
+    longint close_edge;
+    step++;
+    reg_poll(ADDR_STATUS, 32'h0, 32'h3, 100000, step);
+    reg_write(ADDR_INTERVAL, 32'h0, step);
+    reg_write(ADDR_CTRL, 32'h3, step);
+    for (int k = 0; k < 40; k++)
+      send_plain_bin(plain_bin(), k == 39);
+    stream_idle();
+    reg_write(ADDR_CTRL, 32'h1, step);
+    for (int k = 0; k < 25; k++)
+      send_plain_bin(plain_bin(), k == 24);
+    close_edge = previous_accept;
+    stream_idle();
+    reg_write(ADDR_CTRL, 32'h3, step);
+    send_plain_bin(plain_bin(), 1'b1);
+    for (int k = 0; k < 40; k++) begin
+      send_plain_bin(plain_bin(), k == 39);
+      if (k == 0)
+        length = previous_accept - close_edge;
+    end
+    stream_idle();
+    drain(step);
+    reg_poll(ADDR_STATUS, 32'h0, 32'h2, 100000, step);
+    $display("info: symbol after next accepted %0d cycles after the short symbol closed", length);
+    if (length != HELD_SWEEP_CYCLES)
+      fail($sformatf("%s step %0d: symbol after next accepted %0d cycles after the short symbol closed, expected %0d",
+                     test_name, step, length, HELD_SWEEP_CYCLES));
+  endtask
+
   task automatic run_reset_timing();
     logic [31:0] value;
     logic [191:0] word;
@@ -1191,6 +1228,7 @@ module rutland_jdc_tb;
     int read_length;
     int length;
     int clear_length;
+    longint held_length;
 
     case_path = "";
 
@@ -1253,6 +1291,9 @@ module rutland_jdc_tb;
       start_after_reset(1'b1, offset);
       start_after_reset(1'b0, offset);
     end
+
+    // a sweep held up by a short symbol
+    held_sweep(held_length);
 
     end_run(step);
   endtask
