@@ -65,7 +65,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan global-place place cts global-route route final eco handoff signoff \
-	ci-flow checks check-floorplan picture ci clean
+	ci-flow checks check-floorplan picture ci clean four-leg ir-worst
 
 all: place
 
@@ -113,6 +113,7 @@ signoff: eco
 	@mkdir -p $(CURDIR)/build/signoff
 	@failed=""; \
 	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff || failed="$$failed handoff"; \
+	scripts/four_leg.sh > /dev/null || failed="$$failed four_leg"; \
 	signoff run signoff/rutland_jdc.toml --out build/signoff/rutland_jdc -j $(NUM_CORES) || failed="$$failed signoff"; \
 	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit $(CURDIR)/flow/lib/final_netlist.tcl \
 		> $(BUILD)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
@@ -126,8 +127,17 @@ signoff: eco
 	ROUTED_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
 		> $(BUILD)/reports/hold_buffers.txt 2>&1 && grep -qx "hold_buffers: PASS" $(BUILD)/reports/hold_buffers.txt \
 		|| failed="$$failed hold_buffers"; \
+	scripts/ir_worst.sh > /dev/null || failed="$$failed ir_worst"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# four copies stacked as on the chip, from the hand-off views
+four-leg: handoff
+	scripts/four_leg.sh
+
+# static drop with the chip's bump grid at its worst position over a copy
+ir-worst: handoff
+	scripts/ir_worst.sh
 
 checks: place
 	@rm -f $(BUILD)/reports/checks.pass
