@@ -13,7 +13,7 @@ lib=$root/flow/lib
 # A failed run leaves no view behind, neither its own nor an earlier one,
 # only its logs.
 views=(rutland_jdc.lef rutland_jdc_SS.lib rutland_jdc_FF.lib pin_order.csv
-    rutland_jdc_func.sdc rutland_jdc_shift.sdc)
+    rutland_jdc_func.sdc rutland_jdc_shift.sdc rutland_jdc.gds rutland_jdc.spef rutland_jdc.v)
 remove_views() {
     for view in "${views[@]}"; do
         rm -f "$output/$view" "$output/$view.body" "$output/$view.sdc"
@@ -26,7 +26,7 @@ passed=0
 trap '((passed)) || remove_views' EXIT
 
 # inputs and tools
-for input in "$results/6_final.odb" "$results/6_final.spef" "$func_sdc" "$shift_sdc"; do
+for input in "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.gds" "$func_sdc" "$shift_sdc"; do
     if [ ! -s "$input" ]; then
         echo "handoff: FAIL no input $input"
         exit 1
@@ -118,6 +118,11 @@ for mode in func shift; do
         cat "${!source_sdc}"
     } > "$output/rutland_jdc_$mode.sdc"
 done
+
+# layout, parasitics and the netlist without physical cells
+cp "$results/6_final.gds" "$output/rutland_jdc.gds"
+cp "$results/6_final.spef" "$output/rutland_jdc.spef"
+NETLIST=$output/rutland_jdc.v step final_netlist final_netlist run_openroad "$lib/final_netlist.tcl"
 
 # every view present and not empty
 for view in "${views[@]}"; do

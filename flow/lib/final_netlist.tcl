@@ -9,4 +9,10 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $::env(RESULTS_DIR)/6_final.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+} else {
+  set netlist $::env(RESULTS_DIR)/6_final.v
+}
+write_verilog -remove_cells $physical $netlist
+puts "final_netlist: PASS"
