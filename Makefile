@@ -108,13 +108,14 @@ handoff: eco
 	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff
 
 # Every check runs, and the target fails afterwards if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the same run.
 # The views come first, since sign-off holds the committed ones equal to them.
 signoff: eco
 	@mkdir -p $(CURDIR)/build/signoff
 	@failed=""; \
 	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff || failed="$$failed handoff"; \
 	scripts/four_leg.sh > /dev/null || failed="$$failed four_leg"; \
-	signoff run signoff/rutland_jdc.toml --out build/signoff/rutland_jdc -j $(NUM_CORES) || failed="$$failed signoff"; \
+	signoff run signoff/rutland_jdc.toml --out build/signoff/rutland_jdc -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit $(CURDIR)/flow/lib/final_netlist.tcl \
 		> $(BUILD)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan_shift_final || failed="$$failed scan_shift"; \

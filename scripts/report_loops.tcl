@@ -84,11 +84,21 @@ set sweep_state [get_cells -quiet {u_core.u_sequencer.phase* u_core.u_sequencer.
 lappend loops "bypass update data" $sweep_words $next_word
 lappend loops "bypass update select" $sweep_state [concat $next_word $next_gate]
 
+# not loops, but the sweep's two macro paths that the phases were split for
+set weight_macros [get_cells -quiet u_core.weight_store*u_macro]
+set gradient_macros [get_cells -quiet u_core.gradient_store*u_macro]
+set shifted [get_cells -quiet {u_core.u_sequencer.shifted_word* u_core.u_sequencer.round_bits*}]
+lappend loops "sweep capture" $gradient_macros $shifted
+lappend loops "sweep write data" $sweep_words $weight_macros
+
 if {[llength $next_word] != 64 * $taps} {
   fail "next-group weight register has [llength $next_word] bits, not [expr {64 * $taps}]"
 }
 if {[llength $sweep_words] != 132 * $taps} {
   fail "sweep word registers have [llength $sweep_words] bits, not [expr {132 * $taps}]"
+}
+if {[llength $weight_macros] != 3 || [llength $gradient_macros] != 3} {
+  fail "found [llength $weight_macros] weight and [llength $gradient_macros] gradient macros, not 3 of each"
 }
 if {![llength $next_gate]} {
   fail "next-group clock gate u_core.u_weight_regs.u_next_gate.u_icg not found"

@@ -35,22 +35,53 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# A buffer is built from its net's global route, which a routed database
-# does not keep (RSZ-0074), so every net is routed globally first. The
-# detailed wires stay, and only the nets that the repair changes lose them.
+# The resizer builds a new buffer tree from the net's global route, which a
+# routed database does not keep (RSZ-0074, also after a fresh global route of
+# every net). A weak gate that drives a long wire on a failing path therefore
+# gets a buffer beside it by insert_buffer, and the resizer then only sizes
+# and swaps Vt.
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
 global_route -start_incremental
 
 # Rerouting the changed nets cost up to 35 ps of the repaired slack, so setup
 # is repaired with 10 ps to spare. Hold keeps the flow's margin less 2 ps,
 # which leaves the 6 ps that flat timing of the four copies can take.
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+set buffered 0
+set split {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne "" && ![llength [get_ports -quiet [get_full_name $pin]]]} {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      set master [[$inst getMaster] getName]
+      if {$arrival - $previous > 70 && ![regexp {^(BUF|INV|SDF|DFF|ICG)} $master] && ![dict exists $split $name]} {
+        dict set split $name 1
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [sta::pin_location $pin] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $loads \
+          -location [list [expr {$x * 1e6}] [expr {$y * 1e6}]] \
+          -buffer_name eco_setup_$buffered -net_name eco_setup_net_$buffered
+        puts "eco: buffer after $master [get_full_name $pin], [format %.1f [expr {$arrival - $previous}]] ps, [llength $loads] loads"
+        incr buffered
+      }
+    }
+    set previous $arrival
+  }
+}
+puts "eco: $buffered setup buffers added by pin"
+if {[catch {repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp} message]} {
+  puts "eco: setup repair stopped: $message"
+}
+eco_report "after setup repair"
 
 # hold in both modes, so scan_en is let go again
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8
+eco_report "after hold repair"
 
 # The hold repair can stop on a few endpoints (RSZ-0064). Each of those gets
 # a buffer of its own in front of its pin, up to three rounds.
