@@ -181,3 +181,55 @@ Second review
        discards the completion of one that has. Its minimum length covers
        that completion.
      - runs host and reset_timing
+
+Review of the sweep phases
+--------------------------
+
+The sweep's phases changed after the layout of run ``second_pass`` missed
+setup on the write data into the weight macros: CAPTURE now registers the
+gradient word already shifted by its step, with its rounding bits, so that
+WRITE holds only the add and the saturation. The change was reviewed once
+against the requirements, the plan and the interface specification, looking
+only for failing cases. The cases worked through were a step or
+configuration write between CAPTURE and WRITE, a core reset with CAPTURE done
+and WRITE pending, the bypass into the next-group register on back-to-back
+symbols, saturation and rounding at the end codes with shifts 0 and 15,
+update interval 0 with an update due while a sweep runs, and one and three
+taps. None failed. Besides the runs of the testbench, the review used a proof
+of equal outputs between the sequencer before and after the change at one
+and two taps (three taps did not converge and rests on simulation), a random
+co-simulation of the two, and directed cases at one, two and three taps.
+Those are not kept in the repository, since the testbench runs below cover
+the same rules at the ports. The review found no failing case and left the
+two items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The change moves the barrel shift and the rounding select behind the
+       gradient macros' read data, and the macro clocks now arrive a buffer
+       level ahead of their leaf registers, which takes setup from every
+       path into a macro. Neither had been measured in a layout.
+     - medium
+     - No change. The routed layout is timed at SS and FF by sign-off, and
+       the loops report gives the bypass paths.
+     - run ``third_pass``
+   * - W2
+     - The merge of a sweep write and a stream read of the same word
+       (Meeting points) is never reached. A count bound into a copy of the testbench found
+       none in the twelve runs. The port opens only after the sweep has written sub-band 0,
+       group 0, and the sweep then moves at three cycles a group against the
+       stream's sixteen, so the stream never asks for a word that the sweep
+       is writing. This is an argument from the RTL, not a proof.
+     - low
+     - No change to the design. The verification plan lists the merge as
+       unreached. The collision run covers the sweep write that waits behind
+       a stream read and the load of sub-band 0, group 0 through the bypass.
+     - run collision

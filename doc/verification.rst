@@ -306,3 +306,48 @@ bad input. ``make signoff`` runs all of them on the final database.
      - Minimum, mean and maximum arrival and skew of ``clk`` and ``axil_clk``
        at SS and FF, and each macro's clock arrival, which must lie within
        its clock's register range.
+
+Results
+-------
+
+The testbench figures below come from ``signoff run --only
+design,bench,coverage,mutants`` at commit 825e80d (run ``mutants_held``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Every run of the bench on the RTL
+     - 12 of 12 pass, latency 12 cycles in every run, 1.0 bin per cycle
+       within a symbol
+   * - ``+test=collision``, back-to-back sweeps at update interval 1 that
+       meet the stream, every word against the model
+     - ``BENCH PASS``, bit-exact
+   * - ``+test=reset_timing`` with the held sweep
+     - ``BENCH PASS``, 2,282 cycles
+   * - Line and branch coverage
+     - 100% of 531 lines and 100% of 231 branches, no exclusion
+   * - Mutants
+     - 30 of 30 caught, and 20 of 20 in control logic (one more proved
+       equivalent)
+
+Weaknesses
+----------
+
+* The ``(reload & hit)`` term that sets ``first_ready`` in the weight
+  registers looks unreachable when the RTL is read. A reload reads sub-band 0,
+  group 0, so a bypass hit on it needs the sweep's write of that group, and
+  ``update_hold`` is high during that write and blocks the reload. This was read, not simulated or proved. No drawn mutant
+  touches it, and one that dropped it would likely survive. The design stays
+  as it is.
+* No run reaches the merge of a sweep write and a stream read of the same
+  word (interface specification, Meeting points). The port opens only after
+  the sweep has written sub-band 0, group 0, and the sweep then outruns the
+  stream, so the case looks unreachable from the ports. This is argued from
+  the RTL, not proved (design review, item W2). The collision run covers the
+  sweep write that waits behind a stream read and the first group's load
+  through the bypass.
+* The prefetch exception at a closing bin is seen at the ports only through
+  the length of a held sweep (see Prefetch at a closing bin). The fifth part
+  of ``reset_timing`` pins that length to this design's own figure.

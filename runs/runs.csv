@@ -23,3 +23,8 @@ second_pass,cf27318,2,global route,58241,15451.7,56.8,-36.95,-90.97,10.03,0,,wor
 second_pass,cf27318,2,detailed route,58241,,,,,,,0,8 passes in 48 min on 8 threads; 445994 um
 second_pass,cf27318,2,final before ECO,53862,6897.3,56.8,-40.76,-487,-2.55,0,0,sign-off: slack failed (31 setup endpoints on the sweep's write data; one hold at FF); routing; electrical; ir; structure pass
 second_pass,cf27318,2,final after ECO,53862,6898.2,56.8,-31.54,-219,7.15,0,0,sign-off: 24 passed; slack open (23 setup endpoints); ECO 15 resized; 7 hold buffers; 56 nets routed again
+third_pass,825e80d,2,detailed placement,47126,14883,55,,,,,,placer's cell count without taps; ORFS report with ideal clocks
+third_pass,825e80d,2,clock tree,52434,15073,55,-20.34,,-19.88,,,hook repair: setup at a clock gate's SE (scan_en free in the flow); hold at a scan input left by RSZ-0064; chains 213/212 on clk
+third_pass,825e80d,2,global route,52655,15419,57,5.77,0,10.01,0,,0 overflow; 23.4% of routing resources used; 185 hold buffers added
+third_pass,825e80d,2,detailed route,,,,,,,,0,8 passes in 102 min on 8 threads (19908; 3181; 2623; 65; 10; 6; 6; 0 violations)
+third_pass,825e80d,2,final before ECO,,,,-17.37,-40.3,6.95,0,0,sign-off slack check only (run slack_pre): 6 setup endpoints on the bypass select into next_word; report_clocks failed (macros 0.2 to 3 ps before the earliest register); ECO stopped at RSZ-0074
