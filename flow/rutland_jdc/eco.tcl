@@ -25,6 +25,24 @@ proc eco_report {label} {
 }
 eco_report before
 
+# The clock tree stays as built. A resized cell on the clock port's net made
+# that net lose its wires, and the router then could not reach the port pin
+# again (DRT-0206).
+set held 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "eco: $held clock tree cells held"
+
 # snapshot
 set block [ord::get_db_block]
 set before {}
@@ -142,6 +160,11 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco: clock net $name routed again"
+  }
+}
 
 global_route -end_incremental
 
