@@ -124,10 +124,12 @@ Each enable also contains every event that its registers must take.
 
 The SRAM clock pins join the register tree rather than a separate macro tree,
 so that the macros and the flops that talk to them are balanced. Each macro
-is driven through two buffers of its own from the tree level above the
-nearest leaf, which clocks it at the early end of the range of register
-arrivals. With one buffer there, the macros were clocked 0.2 to 3 ps before
-the earliest register at SS (run ``third_pass``). The early edge suits both
+is driven by a buffer of its own from the tree level above the nearest leaf,
+which clocks it about one buffer delay ahead of that leaf's registers. The
+plan puts the macros inside the range of the register arrivals. At SS they
+arrive 0.2 to 3 ps before the earliest register (run ``third_pass``), which
+stays an open item, since two buffers there led to a layout that missed hold
+(run ``fourth_pass``). The early edge suits both
 sides of a macro. Its read data leaves 218 ps after the clock
 (240 ps with the derate) and feeds the longest paths out of the macros,
 while its inputs come from registers and need 50 ps of hold. Registers on

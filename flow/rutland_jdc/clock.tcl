@@ -36,12 +36,11 @@ proc clock_root {net} {
   return [$net getName]
 }
 
-# Each macro gets two buffers of its own beside its clock pin, driven from
-# the net one level above the nearest leaf buffer of its clock, so that it is
-# clocked at the early end of the register arrivals. Read data leaves a macro
+# Each macro gets a buffer of its own beside its clock pin, driven from the
+# net one level above the nearest leaf buffer of its clock, so that it is
+# clocked a buffer ahead of that leaf's registers. Read data leaves a macro
 # 218 ps after its clock, and its inputs come from registers, so the early
-# edge goes to the read paths and to the macros' input hold. One buffer there
-# clocked the macros up to 3 ps before the earliest register. The pin's 25 fF
+# edge goes to the read paths and to the macros' input hold. The pin's 25 fF
 # hung straight on a leaf slowed that leaf, and three macros on one leaf were
 # clocked 250 ps after the registers.
 set leaves {}
@@ -81,18 +80,15 @@ foreach entry $::store_clock_pins {
   if {$parent ne ""} {
     set source [[$parent findITerm A] getNet]
   }
-  foreach stage {0 1} {
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_store_${index}_$stage]
-    [$buffer findITerm A] connect $source
-    set net [odb::dbNet_create $block clknet_store_${index}_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set source $net
-  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_store_$index]
+  [$buffer findITerm A] connect $source
+  set net [odb::dbNet_create $block clknet_store_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts "clock: [[$pin getInst] getName] through two buffers, above [$best getName] [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um away"
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock: [[$pin getInst] getName] from [$source getName], above [$best getName] [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um away"
   incr index
 }
 source [file join [file dirname [info script]] .. lib scan_order.tcl]

@@ -38,12 +38,13 @@ foreach inst [$block getInsts] {
 # Rerouting cost up to 35 ps in earlier ECOs. Nothing is rerouted here, but
 # setup keeps its 10 ps of margin for the difference between this view and
 # sign-off's extraction.
-# the resizer reports each swap to the global router, which must be running
+# The resizer reports each swap to the global router, which must be running.
+# The incremental route is never ended, since ending it takes the wires off
+# every net of a swapped cell.
 global_route -start_incremental
 if {[catch {repair_timing -setup -setup_margin 10 -sequence vt_swap -match_cell_footprint -skip_last_gasp} message]} {
   puts "eco: setup repair stopped: $message"
 }
-global_route -end_incremental
 eco_report "after setup repair"
 
 # every change must be a Vt swap
