@@ -28,3 +28,7 @@ third_pass,825e80d,2,clock tree,52434,15073,55,-20.34,,-19.88,,,hook repair: set
 third_pass,825e80d,2,global route,52655,15419,57,5.77,0,10.01,0,,0 overflow; 23.4% of routing resources used; 185 hold buffers added
 third_pass,825e80d,2,detailed route,,,,,,,,0,8 passes in 102 min on 8 threads (19908; 3181; 2623; 65; 10; 6; 6; 0 violations)
 third_pass,825e80d,2,final before ECO,,,,-17.37,-40.3,6.95,0,0,sign-off slack check only (run slack_pre): 6 setup endpoints on the bypass select into next_word; report_clocks failed (macros 0.2 to 3 ps before the earliest register); ECO stopped at RSZ-0074
+fourth_pass,056805a,2,clock tree,,,,-20.34,,-19.88,,,two buffers to each macro clock; 1941 hold endpoints before the hook's repair
+fourth_pass,056805a,2,global route,,,,-29.98,-302.5,,0,,the sequencer's gated-clock branch clknet_2_1_0 routed with 61.7 fF (35.1 in third_pass)
+fourth_pass,056805a,2,detailed route,,,,,,,,0,5483 s on 8 threads
+fourth_pass,fdc7b02,2,final before ECO,,,,-40.45,-199.4,-44.05,0,0,ECO's view; scan inputs of the sweep registers behind clkbuf_leaf_29 miss hold; database not used
