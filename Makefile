@@ -44,10 +44,14 @@ FLOORPLAN_STEPS := $(ORFS) do-2_1_floorplan && \
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # filler cells come with detailed routing's last step; the flow's density
-# fill is empty on this platform, and the GDS is streamed from 6_final.def
+# fill is empty on this platform, and the GDS is streamed from 6_final.def;
+# the routed database and its parasitics are kept apart for the ECO, which
+# starts from them again whenever it runs
 FINAL_STEPS := $(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
-	$(LAYOUT) do-gds
+	$(LAYOUT) do-gds && \
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_routed.odb && \
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_final_routed.spef
 
 # A stage runs when the hash of its inputs' content, settings and the stage
 # before it differs from the one kept at its last good run.
@@ -96,11 +100,12 @@ final: route
 	$(call stage,final,$(FINAL_INPUTS),$(STAMPS)/route,$(FINAL_STEPS))
 
 # The timing ECO repairs what the routed block still misses with the final
-# report's extracted parasitics, routes the changed nets again and remakes
-# the final database and the GDS.
-ECO_INPUTS := $(FINAL_INPUTS) $(CURDIR)/flow/rutland_jdc/eco.tcl
+# report's extracted parasitics, by Vt swaps that keep every wire, and
+# remakes the final database and the GDS.
+ECO_INPUTS := $(FINAL_INPUTS) $(addprefix $(CURDIR)/flow/rutland_jdc/,eco.tcl eco_apply.tcl)
 eco: final
 	$(call stage,eco,$(ECO_INPUTS),$(STAMPS)/final,$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_apply.tcl RUN_LOG_NAME_STEM=7_eco_apply && \
 		$(LAYOUT) do-6_report && $(LAYOUT) do-gds)
 
 # views for chip integration, from the final database

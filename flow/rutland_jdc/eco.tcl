@@ -4,7 +4,7 @@
 # tree and every wire stay as they are. The result replaces 6_1_fill.odb,
 # from which the final report and the GDS are made again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design 6_1_fill_routed.odb 6_1_fill.sdc
 
 # constraints as after the tree, then the extracted parasitics; setup is
 # repaired in the functional mode, with scan_en held at 0 as sign-off holds it
@@ -13,7 +13,7 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_routed.spef
 }
 
 proc eco_report {label} {
@@ -28,7 +28,9 @@ eco_report before
 # pins, so every wire stays as routed and no net is routed again. A detailed
 # route of the changed nets on this database revisits every net and could not
 # reach the clock port pin again (DRT-0206), and the resizer cannot buffer on
-# a routed database (RSZ-0074).
+# a routed database (RSZ-0074). The swaps found here are applied by
+# eco_apply.tcl in a session of its own, since the resizer takes the wires
+# off the nets of each cell that it swaps.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -38,9 +40,7 @@ foreach inst [$block getInsts] {
 # Rerouting cost up to 35 ps in earlier ECOs. Nothing is rerouted here, but
 # setup keeps its 10 ps of margin for the difference between this view and
 # sign-off's extraction.
-# The resizer reports each swap to the global router, which must be running.
-# The incremental route is never ended, since ending it takes the wires off
-# every net of a swapped cell.
+# the resizer reports each swap to the global router, which must be running
 global_route -start_incremental
 if {[catch {repair_timing -setup -setup_margin 10 -sequence vt_swap -match_cell_footprint -skip_last_gasp} message]} {
   puts "eco: setup repair stopped: $message"
@@ -48,6 +48,7 @@ if {[catch {repair_timing -setup -setup_margin 10 -sequence vt_swap -match_cell_
 eco_report "after setup repair"
 
 # every change must be a Vt swap
+set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -64,13 +65,13 @@ foreach inst [$block getInsts] {
   if {$old_cell ne $new_cell} {
     error "eco: $name changed from $old to $master, not a Vt swap"
   }
+  puts $swaps [list $name $old $master]
   incr swapped
 }
-puts "eco: $swapped cells swapped to another Vt"
+close $swaps
+puts "eco: $swapped cells to swap to another Vt"
 
 # hold is left to the flow, which repairs it with 10 ps of margin, since a
 # hold buffer would need new wires
 unset_case_analysis [get_ports scan_en]
 eco_report "both modes"
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
