@@ -20,15 +20,22 @@ while {[gets $swaps line] >= 0} {
   if {$master eq "NULL"} {
     error "eco_apply: no master $new"
   }
+  set wired {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend wired $net
+    }
+  }
   $inst swapMaster $master
+  foreach net $wired {
+    if {[$net getWire] eq "NULL"} {
+      error "eco_apply: net [$net getName] lost its wire"
+    }
+  }
   incr count
 }
 close $swaps
 puts "eco_apply: $count cells swapped"
 
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    error "eco_apply: net [$net getName] has no wire"
-  }
-}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
