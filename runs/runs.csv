@@ -32,3 +32,4 @@ fourth_pass,056805a,2,clock tree,,,,-20.34,,-19.88,,,two buffers to each macro c
 fourth_pass,056805a,2,global route,,,,-29.98,-302.5,,0,,the sequencer's gated-clock branch clknet_2_1_0 routed with 61.7 fF (35.1 in third_pass)
 fourth_pass,056805a,2,detailed route,,,,,,,,0,5483 s on 8 threads
 fourth_pass,fdc7b02,2,final before ECO,,,,-40.45,-199.4,-44.05,0,0,ECO's view; scan inputs of the sweep registers behind clkbuf_leaf_29 miss hold; database not used
+closing,0eee7f4,2,final after ECO,53167,6865,56.6,10.56,0,6.95,0,0,third_pass layout; ECO of 8 Vt swaps; sign-off: 28 passed; electrical failed (scan-enable slew 388 ps on net7263); report_clocks failed (macros 0.2 to 3.1 ps early); 4109 hold buffers; area is sign-off's cell area
