@@ -5,7 +5,121 @@ The chip places four copies of ``rutland_jdc``, one for each RF leg, as the
 same hard macro without changes. The copies are stacked north to south so that
 the 256-bit sample bus passes from the ``dac_out`` pins of one copy straight
 into the ``dac_in`` pins of the next. Each ``dac_out[i]`` pin lies at the x of
-``dac_in[i]``, so abutted or stacked copies connect with vertical wires only.
+``dac_in[i]``, so stacked copies connect with vertical wires only.
+
+Unless a figure names another run, the figures below come from run
+``closing`` (commit 0eee7f4) and from the views that ``make handoff`` wrote from
+its final database.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff`` from the final
+database. The LEF abstract, the two Liberty models and the pin order are also
+kept in ``views/``, and sign-off holds the kept copies equal to a fresh build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner and mode
+   * - Layout
+     - ``rutland_jdc.gds``
+     -
+   * - Abstract
+     - ``rutland_jdc.lef``
+     -
+   * - Timing model
+     - ``rutland_jdc_SS.lib``
+     - SS, RC at its maximum, functional mode
+   * - Timing model
+     - ``rutland_jdc_FF.lib``
+     - FF, RC at its minimum, functional mode
+   * - Netlist
+     - ``rutland_jdc.v``
+     -
+   * - Parasitics
+     - ``rutland_jdc_SS.spef``, ``rutland_jdc_FF.spef``
+     - SS and FF
+   * - Constraints
+     - ``rutland_jdc_func.sdc``, ``rutland_jdc_shift.sdc``
+     - functional and shift modes
+   * - Pin order
+     - ``pin_order.csv``
+     -
+
+Each Liberty model is written in a session of its own with one corner
+loaded, from the functional constraints without a driving cell on the clock
+ports, so that the chip reads the block's hold as flat timing would. The
+models carry no derate. The chip applies its own 5% OCV. They have no early
+clock-to-output arcs and no shift-mode arcs, since ``scan_en`` is held at 0
+for them. There is no typical-corner model. The supplies appear as plain pins.
+
+Pins
+----
+
+``pin_order.csv`` lists every pin with its side, layer, centre and width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - bin input ``s_bin_*``, ``scan_in``
+   * - east
+     - result output ``m_out_*``, ``scan_out``
+   * - north
+     - clocks, resets and AXI4-Lite (102 pins, x from 2.97 to 61.18 um), then
+       ``dac_in`` in bit order
+   * - south
+     - ``dac_out``, each bit at the x of its ``dac_in`` bit
+
+The sample bus is in the modulator's order: bit 64L + 16S + B is bit B of
+sample S of leg L, and the bits run from west to east on M5 and M7.
+
+Stacking
+--------
+
+The copies stand at R0 with their origins 155.52 um apart in y, which leaves
+a channel of 6.48 um between neighbouring copies. The stack pitch must be a
+multiple of 8.64 um, the least common multiple of the 0.27 um row height and
+the track pitches of the pin layers, because the pins on the east and west
+edges would otherwise fall off the chip's tracks. Abutted copies would cover
+the 102 clock, reset and AXI4-Lite pins at the west end of the north edge, so
+the chip routes them out to the west along the channel. The channel holds 403
+horizontal tracks on M2, M4 and M6 (167, 135 and 101), twice as many as those
+pins need, so that the chip's own wiring and the tracks lost at the copies'
+edges still fit. 155.52 um is the smallest pitch on the 8.64 um grid with that
+margin. The sample bus crosses each channel as 256 vertical wires of 6.48 um on
+M5 and M7, east of the pins that leave to the west. The M9 straps of
+neighbouring copies line up in x and must be joined across the channel. The
+M8 pitch across a channel is 25.92 um, against 21.6 um inside a copy.
+
+``scripts/four_leg.sh`` (run by ``make signoff`` and ``make four-leg``)
+builds this stack from the technology LEF and the block's LEF, checks the
+copies' legality, the joined pairs, the channel and the straps, and times
+each sample-bus hop from the Liberty models with the wire's RC and 20 ps of
+clock skew between copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - each of the three, 256 bits
+     - +507.0 ps
+     - +227.6 ps
+     - +717.7 ps
+     - +97.4 ps
+
+Each hop's wire is 6.48 um on M5 or M7 (at most 125 ohm and 1.1 fF). The
+check was seen to fail with one ``dac_out`` pin moved by one track, with one
+copy moved by one row, and with a channel too narrow for the pins.
 
 Clocks
 ------
@@ -18,16 +132,35 @@ the two clock ports, added to the uncertainty of every path between them.
 The chip's timing must hold the skew between the ``clk`` and ``axil_clk`` pins
 of each copy within 20 ps at every corner, because top-level timing with the
 block's Liberty model does not see the block's internal paths between the
-clocks.
+clocks. Between copies, the sample bus allows the 20 ps used above.
+
+At SS the ``clk`` tree has a latency of 312 ps at the registers' mean
+arrival, 57 ps of skew, and the port registers lie within 28.8 ps of the mean.
+The ``axil_clk`` port registers lie within 8.9 ps of theirs (207 ps). The
+clock slew is at most 37.5 ps. The six macro clock pins arrive 0.2 to 3.1 ps
+before the earliest ``clk`` register at SS, one buffer ahead of their own
+leaf's registers.
 
 Resets
 ------
 
 ``rst_n`` and ``axil_rst_n`` are synchronous to their clocks, and each is
-captured by one port register inside the block. Their minimum lengths, and
-what each reset does alone, are given in the interface specification, section
-Resets. Both clocks must run while a reset is asserted, because the scan flops
-have no reset pin.
+captured by one port register inside the block. Both clocks must run while a
+reset is asserted, because the scan flops have no reset pin. What each reset
+does alone is given in the interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+   * - ``axil_rst_n``
+     - 2 ``axil_clk`` cycles
+
+After ``rst_n`` is released the clear runs, and ``s_bin_tready`` rises about
+260 cycles later. The sample bus has no reset and runs through both.
 
 Port budgets
 ------------
@@ -50,16 +183,88 @@ Port budgets
    * - scan ports in shift mode (100 MHz)
      - 4000 ps each way
 
+Input hold at the ports is counted with a minimum delay of 0 at the mean
+clock arrival, so every input reaches its port register through hold buffers
+inside the block, and the chip needs none of its own.
+
 Scan
 ----
 
-The block has 24 scan chains. Chains 0 to 21 shift on ``clk`` and chains 22 and
-23 on ``axil_clk``, each with at most 400 flops (205 to 217 on ``clk`` and 131
-and 132 on ``axil_clk`` in the current layout). ``scan_in`` pins are on the west
-edge and ``scan_out`` pins on the east. ``scan_en`` is also the test enable of
+The block has 24 scan chains. Chains 0 to 21 shift on ``clk`` and chains 22
+and 23 on ``axil_clk``, each at 100 MHz. ``scan_in`` pins are on the west edge
+and ``scan_out`` pins on the east. ``scan_en`` is also the test enable of
 every clock gate, and must be held low in functional mode. The scan flops of
 the library have only an inverting output, so each flop inverts the data that
 it passes on along its chain.
+
+Chains 0 to 5 hold 213 flops and chains 6 to 21 hold 212, and chains 22 and
+23 hold 132 and 131, so 213 shift cycles at 100 MHz load every chain. All
+4,933 flops are on a chain, and ``scripts/scan_shift.sh`` shifts a 229-bit
+pattern through every chain of the final netlist without an error.
+
+Hold margin
+-----------
+
+Flat timing of several copies on a chip reads a block's own hold a few
+picoseconds worse than the block alone. The block is therefore repaired to
+10 ps of hold slack through the flow, and keeps at least 6 ps at sign-off,
+counted after the 8 ps hold uncertainty. The timing ECO swaps Vt only and
+leaves hold as the flow left it.
+
+The worst hold slack is +6.95 ps at FF, on the register reset port path
+(``axil_rst_n`` to its port register), and +18.7 ps at SS. The final layout
+carries 4,109 hold buffers (7.7% of its cells without fill and taps), counted
+by the class of the endpoint that each one serves
+(``scripts/hold_buffers.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - Buffers
+   * - input ports' registers
+     - 1,892
+   * - functional register inputs
+     - 916
+   * - SRAM inputs
+     - 699
+   * - scan inputs
+     - 293
+   * - mixed
+     - 309
+
+The input ports' share follows from their minimum delay of 0 at the mean
+clock arrival against registers clocked up to 30 ps after it, with 5% OCV and
+8 ps of uncertainty, and cannot be designed out within the port skew.
+
+Single-cycle loops
+------------------
+
+The accumulators and the bypass into the next-group weight register are the
+loops that set the clock. ``scripts/report_loops.tcl`` reports them at SS on
+the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at SS
+     - Registers
+     - Slack
+   * - accumulators, worst of the eight lanes and parts
+     - 14 each
+     - +240.3 ps
+   * - bypass update data into the next-group weight register
+     - 128
+     - +100.4 ps
+   * - bypass update select
+     - 129
+     - +28.0 ps
+   * - sweep capture from the gradient macros
+     - 136
+     - +190.1 ps
+   * - sweep write data into the weight macros
+     - 3 macros
+     - +11.4 ps
 
 Power
 -----
@@ -68,5 +273,49 @@ VDD and VSS are the M8 and M9 straps of the block. The chip's bumps feed them
 at a 50 um pitch, and the block's static IR drop is analysed with sources at
 that pitch on its M9 straps. Each bump is taken as a 16 um pad on the nearest
 strap of its net, touching it at three points 7 um apart, so the chip's pads
-must be at least that large and sit on those straps. The 3% limit on each rail is the whole budget
-from bump to cell, so the chip's own drop to the bumps must be counted apart.
+must be at least that large and sit on those straps. The 3% limit on each
+rail is the whole budget from bump to cell, so the chip's own drop to the
+bumps must be counted apart.
+
+Because the stack pitch is not a multiple of 50 um, each copy sees the bump
+grid 5.52 um higher than the copy north of it. ``scripts/bump_positions.py``
+places one 50 um grid over the stack at every offset in 1 um steps and finds
+the position that leaves a cell row farthest from a bump contact.
+``scripts/ir_worst.sh`` runs the drop analysis with the bumps there:
+
+At the worst position the grid lies 4 um north of the committed rows over
+the southmost copy, with pad rows at -4.94, 45.06, 95.06 and 145.06 um of
+that copy and 8 contact points on each strap column instead of 9, and a cell
+row 35.9 um from the nearest contact instead of 18.0 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump rows
+     - VDD
+     - VSS
+   * - at 24.5, 74.5 and 124.5 um of the copy (sign-off's sources)
+     - 2.10% (14.7 mV)
+     - 2.79% (19.5 mV)
+   * - worst position of one grid over the stack
+     - 2.74% (19.2 mV)
+     - 3.58% (25.0 mV)
+
+The block therefore meets the 3% limit only when each copy's bump rows lie
+at 24.5, 74.5 and 124.5 um of that copy, which one grid over copies 155.52 um
+apart cannot give. Until the grid inside the
+block is strengthened, the chip must place its bumps for each copy, or feed
+the straps at more points. Both figures come from run ``closing``.
+
+Verification
+------------
+
+The directed test of back-to-back updates to one group and of sweep writes
+that meet stream reads is the testbench run ``+test=collision``: three full
+symbols at update interval 1, each offered in the first cycle that the port
+allows, with every output word, and the store words read back at the end,
+compared bit for bit with the reference model. It passed in run ``mutants_held`` (commit 825e80d), with
+the other eleven runs, 100% line and branch coverage and every mutant caught
+(verification plan, section Results). The merge of a sweep write and a
+stream read of the same word is not reached from the ports (design review,
+item W2).

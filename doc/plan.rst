@@ -136,7 +136,8 @@ while its inputs come from registers and need 50 ps of hold. Registers on
 port paths must arrive within 30 ps of the tree's mean.
 
 Hold is repaired to 10 ps of slack, counted after the 8 ps uncertainty,
-through the flow, and to 8 ps in the timing ECO on the routed block. Flat timing of the four copies
+through the flow. The timing ECO on the routed block swaps Vt only and
+leaves hold as the flow left it. Flat timing of the four copies
 on the chip reads a block's own hold 4 to 6 ps worse than the block alone,
 so the block keeps at least 6 ps of hold slack at sign-off.
 

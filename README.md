@@ -19,11 +19,13 @@ channels between the pairs, and the datapath in the band above them.
 **Release 1.0. The block is not signed off.** The closing run's sign-off
 run gave `SIGNOFF FAIL rutland_jdc (not signed off): 28 passed; failed:
 electrical` on the routed layout: the scan-enable net of the datapath
-registers has a slew of up to 388 ps at SS against 320 ps. Both misses that
-remain stand in `signoff/pending` with their figures: that slew, and
+registers has a slew of up to 388 ps at SS against 320 ps. The misses that
+remain stand in `signoff/pending` with their figures: that slew,
 `report_clocks.tcl`, whose macro clock pins arrive 0.2 to 3.1 ps before the
-earliest register. Setup, hold, routing, DRC, LVS, IR drop and every other
-check passed. The hand-off views in `views/` and the release come from this
+earliest register, and `ir_worst.sh`, whose static drop reaches 3.58% on VSS
+when one 50 um bump grid lies over the four stacked copies at its worst
+position. Setup, hold, routing, DRC, LVS and every other check of the
+sign-off run passed, IR drop at the committed bump rows among them. The hand-off views in `views/` and the release come from this
 database.
 
 ## Targets and results
@@ -53,7 +55,8 @@ stage (the stage stamps hold their hashes), unless a row names another run.
 | Scan | chains of at most 400 flops, within one flop | 22 chains of 212 or 213 on `clk`, 132 and 131 on `axil_clk`; every chain shifts in `scan_shift.sh` |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% |
-| Static IR drop | 3% per rail | 2.79% (19.5 mV) on VSS, 2.10% on VDD, bumps as 16 um pads |
+| Static IR drop | 3% per rail | 2.79% (19.5 mV) on VSS, 2.10% on VDD, bumps as 16 um pads on the committed rows |
+| Static IR drop, one bump grid over the four copies | 3% per rail | 3.58% (25.0 mV) on VSS at the worst grid position (open, `ir_worst.sh`) |
 | Routing | no overflow, no violation | 0 overflow, 0 router violations, no open or short |
 | DRC, LVS | no class of error beyond a stock block's | both pass |
 | Power | | 60.6 mW on the bench workload at TT, 41.0 mW of it in the macros |
@@ -75,6 +78,12 @@ the recorded sign-off run.
   margin, and the ECO stage cannot split a net, since it cannot route new
   wires on the routed database. The fix is a buffer tree for `scan_en` ahead
   of routing.
+- IR drop with one bump grid over the stack (`signoff/pending`,
+  `ir_worst.sh`): 3.58% on VSS at the worst of the grid's positions over the
+  four copies, 155.52 um apart, against 2.79% with the bump rows that the
+  sign-off run assumes. The chip must place each copy's bump rows at 24.5,
+  74.5 and 124.5 um of the copy until the block's grid is strengthened
+  (integration notes, section Power).
 - Macro clock point (`signoff/pending`, `report_clocks.tcl`): the macros
   arrive 0.2 to 3.1 ps before the earliest register at SS. Three placements
   of their clock buffers were tried (`second_pass`, `third_pass`,
@@ -87,7 +96,7 @@ the recorded sign-off run.
   the weight registers looks unreachable, the same-word merge of a sweep
   write and a stream read is not reached from the ports, and the held-sweep
   figure of 2,282 cycles is this design's own.
-- `signoff run --release` was not run on the closing database: with two
+- `signoff run --release` was not run on the closing database: with three
   items open it cannot pass.
 
 ## Documents
