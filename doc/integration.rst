@@ -32,16 +32,16 @@ kept in ``views/``, and sign-off holds the kept copies equal to a fresh build.
      -
    * - Timing model
      - ``rutland_jdc_SS.lib``
-     - SS, RC at its maximum, functional mode
+     - SS, functional mode
    * - Timing model
      - ``rutland_jdc_FF.lib``
-     - FF, RC at its minimum, functional mode
+     - FF, functional mode
    * - Netlist
      - ``rutland_jdc.v``
      -
    * - Parasitics
-     - ``rutland_jdc_SS.spef``, ``rutland_jdc_FF.spef``
-     - SS and FF
+     - ``rutland_jdc.spef``
+     - one extraction for both corners
    * - Constraints
      - ``rutland_jdc_func.sdc``, ``rutland_jdc_shift.sdc``
      - functional and shift modes
@@ -49,8 +49,9 @@ kept in ``views/``, and sign-off holds the kept copies equal to a fresh build.
      - ``pin_order.csv``
      -
 
-Each Liberty model is written in a session of its own with one corner
-loaded, from the functional constraints without a driving cell on the clock
+The kit has one set of extraction rules, so one SPEF serves both corners,
+as it does in sign-off. Each Liberty model is written in a session of its
+own with one corner loaded, from the functional constraints without a driving cell on the clock
 ports, so that the chip reads the block's hold as flat timing would. The
 models carry no derate. The chip applies its own 5% OCV. They have no early
 clock-to-output arcs and no shift-mode arcs, since ``scan_en`` is held at 0
