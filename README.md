@@ -16,10 +16,11 @@ The picture shows the routed layout of run `closing` (commit 0eee7f4), made by
 south edge, mirrored about the centre channel of the update sequencer, the pin
 channels between the pairs, and the datapath in the band above them.
 
-**Release 1.0. The block is not signed off.** The closing run's sign-off
-run gave `SIGNOFF FAIL rutland_jdc (not signed off): 28 passed; failed:
-electrical` on the routed layout: the scan-enable net of the datapath
-registers has a slew of up to 388 ps at SS against 320 ps. The misses that
+**Release 1.0. The block is not signed off.** On the routed layout of the
+closing run, sign-off gives `SIGNOFF OPEN rutland_jdc (not signed off): 29
+passed; open: electrical` with the pending list as committed: the
+scan-enable net of the datapath registers has a slew of up to 388 ps at SS
+against 320 ps. The misses that
 remain stand in `signoff/pending` with their figures: that slew,
 `report_clocks.tcl`, whose macro clock pins arrive 0.2 to 3.1 ps before the
 earliest register, and `ir_worst.sh`, whose static drop reaches 3.58% on VSS
