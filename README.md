@@ -18,16 +18,15 @@ channels between the pairs, and the datapath in the band above them.
 
 **Release 1.0. The block is not signed off.** On the routed layout of the
 closing run, sign-off gives `SIGNOFF OPEN rutland_jdc (not signed off): 29
-passed; open: electrical` with the pending list as committed: the
-scan-enable net of the datapath registers has a slew of up to 388 ps at SS
-against 320 ps. The misses that
-remain stand in `signoff/pending` with their figures: that slew,
-`report_clocks.tcl`, whose macro clock pins arrive 0.2 to 3.1 ps before the
-earliest register, and `ir_worst.sh`, whose static drop reaches 3.58% on VSS
-when one 50 um bump grid lies over the four stacked copies at its worst
-position. Setup, hold, routing, DRC, LVS and every other check of the
-sign-off run passed, IR drop at the committed bump rows among them. The hand-off views in `views/` and the release come from this
-database.
+passed; open: electrical` with the pending list as committed: the scan-enable
+net of the datapath registers has a slew of up to 388 ps at SS against 320 ps.
+The misses that remain stand in `signoff/pending` with their figures: that
+slew, `report_clocks.tcl`, whose macro clock pins arrive 0.2 to 3.1 ps before
+the earliest register, and `ir_worst.sh`, whose static drop reaches 3.58% on
+VSS when one 50 um bump grid lies over the four stacked copies at its worst
+position. Setup, hold, routing, DRC, LVS and every other check of the sign-off
+run passed, IR drop at the committed bump rows among them. The hand-off views
+in `views/` and the release come from this database.
 
 ## Targets and results
 
