@@ -185,8 +185,9 @@ Port budgets
      - 4000 ps each way
 
 Input hold at the ports is counted with a minimum delay of 0 at the mean
-clock arrival, so every input reaches its port register through hold buffers
-inside the block, and the chip needs none of its own.
+clock arrival. The hold buffers that this needs are inside the block (1,892
+of them in front of port registers), so an input that arrives at or after
+the mean clock edge needs none at the chip.
 
 Scan
 ----
