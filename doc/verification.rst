@@ -306,6 +306,22 @@ bad input. ``make signoff`` runs all of them on the final database.
      - Minimum, mean and maximum arrival and skew of ``clk`` and ``axil_clk``
        at SS and FF, and each macro's clock arrival, which must lie within
        its clock's register range.
+   * - ``scripts/hold_buffers.tcl``
+     - Hold buffers of the final database counted by the class of the
+       endpoint that each serves (scan input, SRAM input, input port,
+       functional, mixed).
+   * - ``scripts/handoff.sh``
+     - Writes the hand-off views and checks them: every pin of the table in
+       the abstract, the sample bus in order with each ``dac_out`` at the x of
+       its ``dac_in``, obstructions on every metal layer, and the Liberty
+       models read back at their own corner.
+   * - ``scripts/four_leg.sh``
+     - Four copies stacked at the integration notes' pitch: legality, pins on
+       the tracks, the joined sample-bus pairs, the channel's tracks, the
+       supply straps, and each hop's setup and hold at SS and FF.
+   * - ``scripts/ir_worst.sh``
+     - Sign-off's power and IR checks with one 50 um bump grid at its worst
+       position over the stacked copies (``scripts/bump_positions.py``).
 
 Results
 -------
