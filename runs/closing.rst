@@ -158,4 +158,9 @@ pending list and ``runs/signoff.csv`` of commit 2d84816::
     SIGNOFF OPEN rutland_jdc (not signed off): 29 passed; open: electrical;
              not applicable: frozen, antenna, levels, faults
 
-``signoff run --release`` was not run, since an open item fails it.
+``signoff run signoff/rutland_jdc.toml --release -j 8`` on the same database
+at commit c9864f5 applies the release bars, under which an open item fails::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL rutland_jdc (not signed off): 29 passed; failed: electrical;
+             not applicable: frozen, antenna, levels, faults

@@ -96,8 +96,9 @@ the recorded sign-off run.
   the weight registers looks unreachable, the same-word merge of a sweep
   write and a stream read is not reached from the ports, and the held-sweep
   figure of 2,282 cycles is this design's own.
-- `signoff run --release` was not run on the closing database: with three
-  items open it cannot pass.
+- `signoff run --release` on the closing database gives `SIGNOFF FAIL
+  rutland_jdc (not signed off): 29 passed; failed: electrical`, since the
+  release bars fail an open item (`runs/closing.rst`).
 
 ## Documents
 
