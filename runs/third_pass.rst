@@ -97,13 +97,13 @@ resizer the routes it needs to rebuffer on a routed database.
 Fixes
 -----
 
-* Each macro clock goes through two buffers of its own from the level above
-  its leaf, which puts it inside the register range.
-* The ECO no longer leaves buffering to the resizer. On each path within
-  10 ps of failing, a gate other than a buffer whose own delay exceeds
-  70 ps gets a ``BUFx4`` beside it by ``insert_buffer``, which drives its
-  whole load. The resizer then only sizes and swaps Vt. On a copy of this
-  database the ECO added 7 such buffers (after the ``AND2x4`` and
-  ``OAI21x1`` above among them), resized 11 cells and reported +10.6 ps of
-  setup before routing 52 nets again.
+* Each macro clock was given two buffers of its own from the level above its
+  leaf. That layout missed hold by 44 ps (run ``fourth_pass``), so the macro
+  clocks went back to one buffer, and their arrival stays open.
+* The ECO first left buffering to ``insert_buffer``: on each path within
+  10 ps of failing, a gate other than a buffer whose own delay exceeds 70 ps
+  got a ``BUFx4`` beside it. On a copy of this database it added 7 such
+  buffers and reported +10.6 ps, but its detailed route of the 52 changed
+  nets stopped after 55 minutes at DRT-0206 on the ``clk`` port pin. The ECO
+  that closed setup on this layout swaps Vt only (run ``closing``).
 * The loops report also gives the sweep's capture and write-data paths.
