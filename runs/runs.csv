@@ -33,3 +33,6 @@ fourth_pass,056805a,2,global route,,,,-29.98,-302.5,,0,,the sequencer's gated-cl
 fourth_pass,056805a,2,detailed route,,,,,,,,0,5483 s on 8 threads
 fourth_pass,fdc7b02,2,final before ECO,,,,-40.45,-199.4,-44.05,0,0,ECO's view; scan inputs of the sweep registers behind clkbuf_leaf_29 miss hold; database not used
 closing,0eee7f4,2,final after ECO,53167,6865,56.6,10.56,0,6.95,0,0,third_pass layout; ECO of 8 Vt swaps; sign-off: 28 passed; electrical failed (scan-enable slew 388 ps on net7263); report_clocks failed (macros 0.2 to 3.1 ps early); 4109 hold buffers; area is sign-off's cell area
+mutants_held,825e80d,2,RTL testbench,,,,,,,,,signoff --only design/bench/coverage/mutants: 12 runs pass; 100% lines and branches; mutants 30/30 and 20/20 (the prefetch-exception mutant is caught by the held-sweep part of reset_timing)
+closing,2d84816,2,sign-off with the committed pending list,53167,6865,56.6,10.56,0,6.95,0,0,SIGNOFF OPEN: 29 passed; open: electrical; record check passes
+closing,c9864f5,2,sign-off --release,53167,6865,56.6,10.56,0,6.95,0,0,SIGNOFF FAIL: 29 passed; failed: electrical (an open item fails the release bars)
