@@ -3,7 +3,7 @@ trial_3taps,aeb4d9e,3,synthesis,65260,24462.5,,,,,,,7704.5 um2 of cells and 1675
 trial_3taps,aeb4d9e,3,global placement,64122,,55.0,-322.84,-12529,,,,worst path from the core reset register to a gradient macro's write data before repair
 trial_3taps,aeb4d9e,3,detailed placement,64363,,55.0,-31.38,,,,,after repair_design and repair_timing
 trial_2taps,aeba546,2,synthesis,48802,14247.4,,,,,,,5991.7 um2 of cells and 8426.9 um2 of macros
-final_rtl_3taps,099169a,3,synthesis,65551,24453.7,,,,,,,synthesis only, for the tap-count record
+final_rtl_3taps,099169a,3,synthesis,65551,24453.7,,,,,,,"synthesis only, for the tap-count record"
 place_2taps,099169a,2,global placement,52397,14885.0,54.7,27.42,0,,,,4650 of the cells are taps and end caps
 place_2taps,099169a,2,detailed placement,52420,14889.9,54.7,7.13,0,-8.56,,,hold at FF with ideal clocks before the tree; SLVT 16.8% of cells
 route_2taps,ee2e62d,2,clock tree,58299,,,4.1,0,19.4,,,placement parasitics; 9292 hold buffers; clk skew 116 ps at SS between registers; tap script of 4d943bd
