@@ -70,6 +70,26 @@ the RTL and on the synthesized and final netlists (runs `mutants_held` and
 `runs/runs.csv` holds the table of runs and `runs/signoff.csv` the figures of
 the recorded sign-off run.
 
+## Closed in this release
+
+- Setup at SS: the -31.5 ps miss of `second_pass` on the sweep's write data
+  is gone. The shifted gradient word is registered in CAPTURE, and the ECO
+  stage swaps Vt on the bypass select (+10.6 ps, run `closing`).
+- The bypass paths meet the single cycle with margin (+100.4 and +28.0 ps).
+- The scan chains on `clk` are within one flop of each other (212 and 213),
+  and `check_floorplan.tcl` passes on the final database.
+- Hold buffers fell from 4,967 to 4,109, and those on SRAM inputs from 1,287
+  to 699, with the macro clocks built into the register tree.
+- The surviving mutant at `rtl/jdc_stream.v` line 75 is caught by the
+  held-sweep part of `reset_timing` (run `mutants_held`, commit 825e80d).
+- Hand-off views (`make handoff`): LEF, Liberty at SS and FF, pin order,
+  GDS, netlist, SPEF and SDC, the first four kept in `views/` and equal to a
+  fresh build.
+- The four-leg placement check passes at a 155.52 um stack pitch, and the
+  integration notes are complete (`doc/integration.rst`).
+- The sweep's phase change has its review (`doc/design_review.rst`, items W1
+  and W2).
+
 ## Open items
 
 - Slew on the scan-enable net `net7263` (`signoff/pending`): its BUFx24
