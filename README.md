@@ -152,8 +152,9 @@ objects that match nothing, macro legality, supply connections, and
 macro orientation, scan chains, routing layers and the SLVT share), and
 `signoff run --early` on the placed database (SIGNOFF PARTIAL at best, since
 it leaves out the checks that need a routed layout). `.ci/run` calls it. On a
-clean clone at commit 0eee7f4, with six threads and a sign-off run beside
-it, every step passed in 28 minutes (`.ci/run` with `NUM_CORES=6`).
+clean clone at commit fd97dd8 with an empty HOME, `.ci/run` passed every
+step in 25 minutes on 8 threads, 21 of them in the flow through detailed
+placement.
 
 `make signoff` builds through the ECO stage and the hand-off views
 (`make handoff`, into `build/handoff`), and then runs the four-leg placement
