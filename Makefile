@@ -25,7 +25,7 @@ SYNTH_INPUTS := $(RTL) $(SDC) $(DESIGN_CONFIG)
 FLOORPLAN_INPUTS := $(DESIGN_CONFIG) $(SDC) \
 	$(addprefix $(CURDIR)/flow/rutland_jdc/,floorplan.tcl pdn.tcl pins.tcl) \
 	$(addprefix $(CURDIR)/flow/lib/,scan.tcl taps.tcl)
-PLACE_INPUTS := $(FLOORPLAN_INPUTS)
+PLACE_INPUTS := $(FLOORPLAN_INPUTS) $(CURDIR)/flow/lib/scan_enable.tcl
 
 # The clock tree and every later stage read layout.mk, which adds their own
 # settings to config.mk, so that a change there leaves synthesis and

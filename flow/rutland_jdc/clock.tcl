@@ -38,11 +38,13 @@ proc clock_root {net} {
 
 # Each macro gets a buffer of its own beside its clock pin, driven from the
 # net one level above the nearest leaf buffer of its clock, so that it is
-# clocked a buffer ahead of that leaf's registers. Read data leaves a macro
-# 218 ps after its clock, and its inputs come from registers, so the early
-# edge goes to the read paths and to the macros' input hold. The pin's 25 fF
-# hung straight on a leaf slowed that leaf, and three macros on one leaf were
-# clocked 250 ps after the registers.
+# clocked near the earliest registers. Read data leaves a macro 218 ps after
+# its clock, and its inputs come from registers, so the early edge goes to
+# the read paths and to the macros' input hold. The pin's 25 fF hung straight
+# on a leaf slowed that leaf, and three macros on one leaf were clocked
+# 250 ps after the registers. The buffer is a BUFx4, since a BUFx8 there
+# clocked the macros 0.2 to 3.1 ps before the earliest register at SS, and
+# a BUFx4 on the same wires 14 ps after it.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -56,6 +58,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set store_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach entry $::store_clock_pins {
   lassign $entry pin root
@@ -80,7 +83,7 @@ foreach entry $::store_clock_pins {
   if {$parent ne ""} {
     set source [[$parent findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_store_$index]
+  set buffer [odb::dbInst_create $block $store_buffer clkbuf_store_$index]
   [$buffer findITerm A] connect $source
   set net [odb::dbNet_create $block clknet_store_$index]
   $net setSigType CLOCK
