@@ -449,6 +449,30 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [dict size $stitched] of $flops flops on chains"
 
+# scan-enable nets: at most 32 enable pins each, as the flow splits them
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set widest 0
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  set net [lindex $enable_nets $index]
+  set enables 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      incr enables
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$enables > 32} {
+    fail "scan_en: [$net getName] drives $enables enable pins, more than 32"
+  }
+  set widest [expr {max($widest, $enables)}]
+}
+puts "scan_en: [llength $enable_nets] nets, at most $widest enable pins on one"
+
 set report [open $::env(REPORTS_DIR)/check_floorplan.txt w]
 if {[llength $failures] == 0} {
   puts $report "check_floorplan: pass"
