@@ -12,10 +12,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.32
-# M8 and M9 carry no signals, so their straps are twice as dense as M7's.
-# At 21.6 um the stack's worst bump position dropped 3.58% on VSS.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
+# M8 straps at half M7's pitch tie M7 and M9 together every 10.8 um, so the
+# two share the north-south current. With M8 at 21.6 um the worst bump
+# position of the four-copy stack dropped 3.58% on VSS. The strap count keeps
+# pdngen from adding a fourteenth VSS strap above the core, which it joins by
+# stretching the M7 straps.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32 -number_of_straps 13
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
