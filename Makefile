@@ -113,12 +113,15 @@ handoff: eco
 	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff
 
 # Every check runs, and the target fails afterwards if any of them failed.
+# The IR analysis at the worst bump position (four threads) runs beside the
+# sign-off run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the same run.
 # The views come first, since sign-off holds the committed ones equal to them.
 signoff: eco
 	@mkdir -p $(CURDIR)/build/signoff
 	@failed=""; \
 	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff || failed="$$failed handoff"; \
+	scripts/ir_worst.sh > /dev/null & ir_worst=$$!; \
 	scripts/four_leg.sh > /dev/null || failed="$$failed four_leg"; \
 	signoff run signoff/rutland_jdc.toml --out build/signoff/rutland_jdc -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit $(CURDIR)/flow/lib/final_netlist.tcl \
@@ -133,7 +136,7 @@ signoff: eco
 	ROUTED_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
 		> $(BUILD)/reports/hold_buffers.txt 2>&1 && grep -qx "hold_buffers: PASS" $(BUILD)/reports/hold_buffers.txt \
 		|| failed="$$failed hold_buffers"; \
-	scripts/ir_worst.sh > /dev/null || failed="$$failed ir_worst"; \
+	wait $$ir_worst || failed="$$failed ir_worst"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
