@@ -124,13 +124,14 @@ Each enable also contains every event that its registers must take.
 
 The SRAM clock pins join the register tree rather than a separate macro tree,
 so that the macros and the flops that talk to them are balanced. Each macro
-is driven by a buffer of its own from the tree level above the nearest leaf,
-which clocks it about one buffer delay ahead of that leaf's registers. The
-plan puts the macros inside the range of the register arrivals. At SS they
-arrive 0.2 to 3 ps before the earliest register (run ``third_pass``), which
-stays an open item, since two buffers there led to a layout that missed hold
-(run ``fourth_pass``). The early edge suits both
-sides of a macro. Its read data leaves 218 ps after the clock
+is driven by a ``BUFx4`` of its own from the tree level above the nearest
+leaf. The plan puts the macros inside the range of the register arrivals,
+near its early end. A ``BUFx8`` there clocked them 0.2 to 3 ps before the
+earliest register at SS (run ``third_pass``), and two buffers led to a
+layout that missed hold (run ``fourth_pass``). On the same wires a
+``BUFx4`` moves them 17 ps later, to 14 ps after the earliest register
+(timed on the database of run ``closing``). The early edge
+suits both sides of a macro. Its read data leaves 218 ps after the clock
 (240 ps with the derate) and feeds the longest paths out of the macros,
 while its inputs come from registers and need 50 ps of hold. Registers on
 port paths must arrive within 30 ps of the tree's mean.
@@ -192,6 +193,14 @@ needs no hold buffer. Stitched by location alone, 3,457 of the first tree's
 so every band takes exactly its share of the domain's flops, and a leaf on
 the boundary of two bands is split between them by height. The chains of one
 clock then differ by one flop at most.
+
+``scan_en`` reaches about 4,900 enable pins through a buffer tree. The
+resizer builds it at placement from estimated wires and left up to 136 pins
+on one net, whose routed wire reached 388 ps of slew at SS against the
+320 ps limit (run ``closing``). Nets of that tree with at most 36 pins
+stayed under 200 ps. So after the resizer each net of the tree with more
+than 32 enable pins is split by location into groups of at most 32, each
+behind a ``BUFx4`` at the group's centre (``flow/lib/scan_enable.tcl``).
 
 Size and outline
 ----------------
@@ -265,8 +274,13 @@ the power grid, so that the M1 and M2 rails stop at the keep-outs rather than
 run through the macros that stand on the core edge.
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
-straps over the core and the macros, and M8 and M9 straps that are the block's
-supply pins. The macros' M4 supply pins are joined by the M5 straps.
+straps over the core and the macros, M7 and M9 straps at a 21.6 um pitch and
+M8 straps at 10.8 um. M8 and M9 are the block's supply pins. The macros' M4
+supply pins are joined by the M5 straps. Most of the drop from a bump runs
+along M9 to the cells far from it, and the denser M8 ties M7 to M9 every
+10.8 um, so that M7 carries part of that current. With M8 at 21.6 um the
+worst bump position over the four stacked copies dropped 3.58% on VSS (run
+``closing``).
 
 Static IR drop must stay within 3% of each rail with every SRAM counted at
 4 mW. The chip feeds the block through its M9 straps from bumps at a 50 um

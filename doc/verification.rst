@@ -296,8 +296,10 @@ bad input. ``make signoff`` runs all of them on the final database.
    * - ``scripts/check_floorplan.tcl``
      - Utilization against 54% (placed database only), SLVT at most 28% of the
        cells, outline, keep-outs, macro order and orientation, pin sides and
-       order, signal layers and chains. ``CHECK_FINAL=1`` judges the final
-       database as it stands, without fillers.
+       order, signal layers and chains, and at most 32 enable pins on each
+       net of the ``scan_en`` tree. ``CHECK_FINAL=1`` judges the final
+       database as it stands, without fillers. The enable limit failed on
+       the placement of run ``closing`` (63 nets over 32, up to 136 pins).
    * - ``scripts/report_loops.tcl``
      - Worst path of each group accumulator back to itself and of the update
        write through the bypass into the next-group weight register, with
