@@ -8,8 +8,8 @@ into the ``dac_in`` pins of the next. Each ``dac_out[i]`` pin lies at the x of
 ``dac_in[i]``, so stacked copies connect with vertical wires only.
 
 Unless a figure names another run, the figures below come from run
-``closing`` (commit 0eee7f4) and from the views that ``make handoff`` wrote from
-its final database.
+``fifth_pass`` (flow at commit 6e47e90, sign-off at commit 4bef3a3) and from
+the views that ``make handoff`` wrote from its final database.
 
 Views
 -----
@@ -96,7 +96,7 @@ edges still fit. 155.52 um is the smallest pitch on the 8.64 um grid with that
 margin. The sample bus crosses each channel as 256 vertical wires of 6.48 um on
 M5 and M7, east of the pins that leave to the west. The M9 straps of
 neighbouring copies line up in x and must be joined across the channel. The
-M8 pitch across a channel is 25.92 um, against 21.6 um inside a copy.
+M8 pitch across a channel is 25.92 um, against 10.8 um inside a copy.
 
 ``scripts/four_leg.sh`` (run by ``make signoff`` and ``make four-leg``)
 builds this stack from the technology LEF and the block's LEF, checks the
@@ -113,10 +113,10 @@ clock skew between copies:
      - Setup at FF
      - Hold at FF
    * - each of the three, 256 bits
-     - +507.0 ps
-     - +227.6 ps
-     - +717.7 ps
-     - +97.4 ps
+     - +522.8 ps
+     - +218.3 ps
+     - +711.1 ps
+     - +91.1 ps
 
 Each hop's wire is 6.48 um on M5 or M7 (at most 125 ohm and 1.1 fF). The
 check was seen to fail with one ``dac_out`` pin moved by one track, with one
@@ -135,12 +135,15 @@ of each copy within 20 ps at every corner, because top-level timing with the
 block's Liberty model does not see the block's internal paths between the
 clocks. Between copies, the sample bus allows the 20 ps used above.
 
-At SS the ``clk`` tree has a latency of 312 ps at the registers' mean
-arrival, 57 ps of skew, and the port registers lie within 28.8 ps of the mean.
-The ``axil_clk`` port registers lie within 8.9 ps of theirs (207 ps). The
-clock slew is at most 37.5 ps. The six macro clock pins arrive 0.2 to 3.1 ps
-before the earliest ``clk`` register at SS, one buffer ahead of their own
-leaf's registers.
+At SS the ``clk`` tree has a latency of 310 ps at the registers' mean
+arrival and 57 ps of skew. The registers of the functional ports lie within
+16.1 ps of the mean at every corner. The last flop of scan chain 1, which
+drives ``scan_out[1]``, lies 26.1 ps after it at SS and 32.3 ps at FF, over
+the plan's 30 ps, which matters only if ``scan_out`` is timed at the
+functional clock. The ``axil_clk`` port registers lie within 12.2 ps of
+theirs (207 ps at SS). The clock slew is at most 35.6 ps. The six macro clock
+pins arrive at 319.5 to 321.9 ps at SS and 189.9 to 193.0 ps at FF, 14 and
+11 ps after the earliest ``clk`` register.
 
 Resets
 ------
@@ -185,7 +188,7 @@ Port budgets
      - 4000 ps each way
 
 Input hold at the ports is counted with a minimum delay of 0 at the mean
-clock arrival. The hold buffers that this needs are inside the block (1,892
+clock arrival. The hold buffers that this needs are inside the block (1,938
 of them in front of port registers), so an input that arrives at or after
 the mean clock edge needs none at the chip.
 
@@ -209,13 +212,16 @@ Hold margin
 
 Flat timing of several copies on a chip reads a block's own hold a few
 picoseconds worse than the block alone. The block is therefore repaired to
-10 ps of hold slack through the flow, and keeps at least 6 ps at sign-off,
-counted after the 8 ps hold uncertainty. The timing ECO swaps Vt only and
-leaves hold as the flow left it.
+10 ps of hold slack through the flow, and keeps at least 6 ps at sign-off
+on its paths between registers, counted after the 8 ps hold uncertainty.
+A path from an input port is timed at the chip from the chip's own driver,
+so its margin is set by the port budget instead. The timing ECO swaps Vt
+only and leaves hold as the flow left it.
 
-The worst hold slack is +6.95 ps at FF, on the register reset port path
-(``axil_rst_n`` to its port register), and +18.7 ps at SS. The final layout
-carries 4,109 hold buffers (7.7% of its cells without fill and taps), counted
+The worst hold slack between registers is +7.5 ps at FF. The worst of all
+paths is +5.86 ps at FF, on the register reset port path (``axil_rst_n`` to
+its port register), under the 6 ps, and +16.3 ps at SS. The final layout
+carries 4,238 hold buffers (7.9% of its cells without fill and taps), counted
 by the class of the endpoint that each one serves
 (``scripts/hold_buffers.tcl``):
 
@@ -225,15 +231,15 @@ by the class of the endpoint that each one serves
    * - Endpoint class
      - Buffers
    * - input ports' registers
-     - 1,892
+     - 1,938
    * - functional register inputs
-     - 916
+     - 813
    * - SRAM inputs
-     - 699
+     - 863
    * - scan inputs
-     - 293
+     - 291
    * - mixed
-     - 309
+     - 333
 
 The input ports' share follows from their minimum delay of 0 at the mean
 clock arrival against registers clocked up to 30 ps after it, with 5% OCV and
@@ -254,19 +260,19 @@ the final database:
      - Slack
    * - accumulators, worst of the eight lanes and parts
      - 14 each
-     - +240.3 ps
+     - +244.9 ps
    * - bypass update data into the next-group weight register
      - 128
-     - +100.4 ps
+     - +70.0 ps
    * - bypass update select
      - 129
-     - +28.0 ps
+     - +61.8 ps
    * - sweep capture from the gradient macros
      - 136
-     - +190.1 ps
+     - +182.2 ps
    * - sweep write data into the weight macros
      - 3 macros
-     - +11.4 ps
+     - +10.8 ps
 
 Power
 -----
@@ -297,17 +303,17 @@ row 35.9 um from the nearest contact instead of 18.0 um.
      - VDD
      - VSS
    * - at 24.5, 74.5 and 124.5 um of the copy (sign-off's sources)
-     - 2.10% (14.7 mV)
-     - 2.79% (19.5 mV)
+     - 1.51% (10.6 mV)
+     - 1.66% (11.6 mV)
    * - worst position of one grid over the stack
-     - 2.74% (19.2 mV)
-     - 3.58% (25.0 mV)
+     - 2.03% (14.2 mV)
+     - 1.97% (13.8 mV)
 
-The block therefore meets the 3% limit only when each copy's bump rows lie
-at 24.5, 74.5 and 124.5 um of that copy, which one grid over copies 155.52 um
-apart cannot give. Until the grid inside the
-block is strengthened, the chip must place its bumps for each copy, or feed
-the straps at more points. Both figures come from run ``closing``.
+The block therefore meets the 3% limit wherever one 50 um grid falls on the
+stack, with about 1 point to spare. The worst cells lie at the VSS and VDD
+pins of the weight macros near the bottom of the core. The M8 straps stand at
+10.8 um, half the pitch of M7 and M9, because with M8 at 21.6 um the worst
+position dropped 3.58% on VSS (run ``closing``).
 
 Verification
 ------------
@@ -316,7 +322,9 @@ The directed test of back-to-back updates to one group and of sweep writes
 that meet stream reads is the testbench run ``+test=collision``: three full
 symbols at update interval 1, each offered in the first cycle that the port
 allows, with every output word, and the store words read back at the end,
-compared bit for bit with the reference model. It passed in run ``mutants_held`` (commit 825e80d), with
+compared bit for bit with the reference model. It passed in run
+``mutants_held`` (commit 825e80d) and again in the sign-off run of
+``fifth_pass``, with
 the other eleven runs, 100% line and branch coverage and every mutant caught
 (verification plan, section Results). The merge of a sweep write and a
 stream read of the same word is not reached from the ports (design review,

@@ -130,7 +130,8 @@ near its early end. A ``BUFx8`` there clocked them 0.2 to 3 ps before the
 earliest register at SS (run ``third_pass``), and two buffers led to a
 layout that missed hold (run ``fourth_pass``). On the same wires a
 ``BUFx4`` moves them 17 ps later, to 14 ps after the earliest register
-(timed on the database of run ``closing``). The early edge
+(timed on the database of run ``closing``). Run ``fifth_pass`` built them so
+and clocks them 14 ps after the earliest register at SS and 11 ps at FF. The early edge
 suits both sides of a macro. Its read data leaves 218 ps after the clock
 (240 ps with the derate) and feeds the longest paths out of the macros,
 while its inputs come from registers and need 50 ps of hold. Registers on
@@ -140,7 +141,9 @@ Hold is repaired to 10 ps of slack, counted after the 8 ps uncertainty,
 through the flow. The timing ECO on the routed block swaps Vt only and
 leaves hold as the flow left it. Flat timing of the four copies
 on the chip reads a block's own hold 4 to 6 ps worse than the block alone,
-so the block keeps at least 6 ps of hold slack at sign-off.
+so the block keeps at least 6 ps of hold slack at sign-off on its paths
+between registers. A path from an input port is timed at the chip from the
+chip's own driver, so the port budgets govern it instead.
 
 Timing budgets
 --------------
