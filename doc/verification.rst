@@ -350,8 +350,8 @@ design,bench,coverage,mutants`` at commit 825e80d (run ``mutants_held``).
      - 30 of 30 caught, and 20 of 20 in control logic (one more proved
        equivalent)
 
-In run ``closing`` (commit 0eee7f4) the twelve runs also passed on the
-synthesized and the final netlists, each from three random starts and from
+In run ``fifth_pass`` (sign-off at commit 4bef3a3) the twelve runs also
+passed on the synthesized and the final netlists, each from three random starts and from
 all ones, the scan shift simulation passed on all 24 chains of the final
 netlist, and the four-state reset simulation found no unknown control output.
 

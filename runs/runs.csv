@@ -36,3 +36,10 @@ closing,0eee7f4,2,final after ECO,53167,6865,56.6,10.56,0,6.95,0,0,third_pass la
 mutants_held,825e80d,2,RTL testbench,,,,,,,,,signoff --only design/bench/coverage/mutants: 12 runs pass; 100% lines and branches; mutants 30/30 and 20/20 (the prefetch-exception mutant is caught by the held-sweep part of reset_timing)
 closing,2d84816,2,sign-off with the committed pending list,53167,6865,56.6,10.56,0,6.95,0,0,SIGNOFF OPEN: 29 passed; open: electrical; record check passes
 closing,c9864f5,2,sign-off --release,53167,6865,56.6,10.56,0,6.95,0,0,SIGNOFF FAIL: 29 passed; failed: electrical (an open item fails the release bars)
+fifth_pass,f226734,2,global placement (stopped),,,,,,,,,"M8 and M9 at 10.8 um without a strap count: pdngen added a VSS M8 strap above the core and stretched the VSS M7 straps; stopped by hand, synthesis kept"
+fifth_pass,6e47e90,2,clock tree,,,,-23.07,,10.0,,,hook repair: setup at a clock gate's SE (scan_en free in the flow); 4058 hold buffers; 142 scan-enable buffers from the split after the resizer
+fifth_pass,6e47e90,2,global route,,,,4.58,0,10.01,0,,0 overflow; 23.3% of routing resources used
+fifth_pass,6e47e90,2,detailed route,,,,,,,,0,8 passes in 103 min on 8 threads (18870; 3048; 2369; 100; 7; 6; 6; 0 violations)
+fifth_pass,6e47e90,2,final after ECO,53392,6878,56.7,10.75,0,5.86,0,0,ECO of 2 Vt swaps (-3.92 to +10.75 ps); make signoff at 4bef3a3 with --record: SIGNOFF PASS (29 passed) and every project script passes; 4238 hold buffers; area is sign-off's cell area
+ci_63654df,63654df,2,CI,,,,,,,,,.ci/run on a clean clone with an empty HOME on 4 threads: 5 passed in 1671 s
+fifth_pass,7fafebe,2,sign-off --release,53392,6878,56.7,10.75,0,5.86,0,0,SIGNOFF PASS: 30 passed; record check passes; release 1.0
