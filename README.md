@@ -146,7 +146,8 @@ lock,design,bench,coverage,mutants`, the flow from synthesis through detailed
 placement with its checks (`make ci-flow`: unconstrained endpoints, SDC
 objects that match nothing, macro legality, supply connections, and
 `scripts/check_floorplan.tcl` for utilization, keep-outs, pin sides and order,
-macro orientation, scan chains, routing layers and the SLVT share), and
+macro orientation, scan chains, the fanout of the `scan_en` tree, routing
+layers and the SLVT share), and
 `signoff run --early` on the placed database (SIGNOFF PARTIAL at best, since
 it leaves out the checks that need a routed layout). `.ci/run` calls it. On a
 clean clone at commit fd97dd8 with an empty HOME, `.ci/run` passed every
@@ -160,8 +161,12 @@ simulation on the final netlist, the four-state reset simulation,
 `check_floorplan.tcl` on the final database, the path and clock reports
 (`scripts/routed_reports.sh`), the hold-buffer count
 (`scripts/hold_buffers.tcl`) and the IR analysis at the worst bump position
-(`scripts/ir_worst.sh`), and fails if any of them fails. `SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv` from the same sign-off run. Other targets: `make
+(`scripts/ir_worst.sh`, on four threads beside the sign-off run), and fails
+if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from
+the same sign-off run. Sign-off refuses `--record` together with
+`--release`, so a release is judged by `signoff run
+signoff/rutland_jdc.toml --release` after the recorded figures are
+committed. Other targets: `make
 synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make
 global-route`, `make route`, `make final`, `make eco`, `make handoff`, `make
 four-leg`, `make ir-worst` and `make picture`. `TAPS` (default 2) and
