@@ -150,9 +150,9 @@ macro orientation, scan chains, the fanout of the `scan_en` tree, routing
 layers and the SLVT share), and
 `signoff run --early` on the placed database (SIGNOFF PARTIAL at best, since
 it leaves out the checks that need a routed layout). `.ci/run` calls it. On a
-clean clone at commit fd97dd8 with an empty HOME, `.ci/run` passed every
-step in 25 minutes on 8 threads, 21 of them in the flow through detailed
-placement.
+clean clone at commit 6a93ffd with an empty HOME, `.ci/run` passed every
+step in 26 minutes on 8 threads, 22 of them in the flow through detailed
+placement. Later commits change only the README and `runs/runs.csv`.
 
 `make signoff` builds through the ECO stage and the hand-off views
 (`make handoff`, into `build/handoff`), and then runs the four-leg placement
