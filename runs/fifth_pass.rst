@@ -189,7 +189,11 @@ one that the recording run wrote. Sign-off refuses ``--record`` and
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rutland_jdc: 30 passed; not applicable: frozen, antenna, levels, faults
 
-This database is release 1.0.
+This database is release 1.0. The two misses of the plan's own figures
+(port skew of the chain 1 end, hold on the ``axil_rst_n`` port path) were
+then entered in ``signoff/pending`` as project rows, and the release run
+was repeated at commit ca81726 with the same result, ``SIGNOFF PASS
+rutland_jdc: 30 passed``.
 
 What was not run
 ----------------

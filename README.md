@@ -23,7 +23,11 @@ gives `SIGNOFF PASS rutland_jdc: 29 passed` and every script of the project
 passes, and `signoff run signoff/rutland_jdc.toml --release` on the same
 database gives `SIGNOFF PASS rutland_jdc: 30 passed`, record check included.
 The hand-off views in `views/` come from this database. What stays open is
-listed under Open items below: none of it fails a sign-off check.
+listed under Open items below and, for the two misses of the plan's own
+figures, in `signoff/pending` as rows of the project's own; none of it fails
+a sign-off check. With those rows committed (commit ca81726), `signoff run
+--release` on the same database again gives `SIGNOFF PASS rutland_jdc: 30
+passed`.
 
 ## Targets and results
 
@@ -152,7 +156,8 @@ layers and the SLVT share), and
 it leaves out the checks that need a routed layout). `.ci/run` calls it. On a
 clean clone at commit 6a93ffd with an empty HOME, `.ci/run` passed every
 step in 26 minutes on 8 threads, 22 of them in the flow through detailed
-placement. Later commits change only the README and `runs/runs.csv`.
+placement. Later commits change only the README, `runs/` and `signoff/pending`,
+whose project rows the CI's sign-off checks do not read.
 
 `make signoff` builds through the ECO stage and the hand-off views
 (`make handoff`, into `build/handoff`), and then runs the four-leg placement
