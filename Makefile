@@ -33,7 +33,7 @@ PLACE_INPUTS := $(FLOORPLAN_INPUTS) $(CURDIR)/flow/lib/scan_enable.tcl
 LAYOUT_CONFIG := $(CURDIR)/flow/rutland_jdc/layout.mk
 LAYOUT := $(subst DESIGN_CONFIG=$(DESIGN_CONFIG),DESIGN_CONFIG=$(LAYOUT_CONFIG),$(ORFS))
 CTS_INPUTS := $(LAYOUT_CONFIG) $(PLACE_INPUTS) $(CURDIR)/flow/rutland_jdc/clock.tcl \
-	$(CURDIR)/flow/lib/scan_order.tcl
+	$(CURDIR)/flow/lib/scan_order.tcl $(CURDIR)/flow/lib/port_clocks.tcl
 ROUTE_INPUTS := $(CTS_INPUTS)
 FINAL_INPUTS := $(ROUTE_INPUTS) $(CURDIR)/flow/lib/layer_rc.tcl
 
@@ -128,6 +128,7 @@ signoff: eco
 		> $(BUILD)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan_shift_final || failed="$$failed scan_shift"; \
 	scripts/reset_xcheck.sh || failed="$$failed reset_xcheck"; \
+	scripts/sram_read_check.sh > /dev/null || failed="$$failed sram_read_check"; \
 	rm -f $(BUILD)/reports/check_floorplan.pass; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
 		CHECK_ODB=$(RESULTS)/6_final.odb CHECK_FINAL=1 > /dev/null 2>&1; \

@@ -309,6 +309,7 @@ module jdc_core #(
                 .WIDTH (WIDTH)
             ) u_port (
                 .clk                 (clk),
+                .scan_en             (scan_en),
                 .clear_enable        (clear_enable),
                 .clear_address       (clear_address),
                 .stream_enable       (weight_read_enable[b]),
@@ -340,6 +341,7 @@ module jdc_core #(
                 .WIDTH (WIDTH)
             ) u_port (
                 .clk                 (clk),
+                .scan_en             (scan_en),
                 .clear_enable        (clear_enable),
                 .clear_address       (clear_address),
                 .stream_enable       (gradient_enable[b]),

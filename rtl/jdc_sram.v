@@ -2,12 +2,29 @@ module jdc_sram #(
     parameter WIDTH = 128
 ) (
     input  wire             clk,
+    input  wire             scan_en,
     input  wire             enable,
     input  wire             write,
     input  wire [7:0]       address,
     input  wire [WIDTH-1:0] write_data,
     output wire [WIDTH-1:0] read_data
 );
+
+    wire macro_clk;
+
+    // The macro is clocked only in cycles with an access, since its timing
+    // view charges the clock pin at every edge, whatever ce_in is, and the
+    // stores are idle in most cycles. Read data is used only in the cycle
+    // after a read. The enable holds no reset because the macro has no state
+    // to clear. In scan shift the test enable opens the gate and the macro
+    // takes whatever the shifting registers ask for, and the clear after the
+    // core reset sets every word again.
+    jdc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
 
     // one or two taps fit the 128-bit macro, three taps need the 256-bit one
     generate
@@ -19,7 +36,7 @@ module jdc_sram #(
             assign read_data = padded_read[WIDTH-1:0];
 
             fakeram_256x128 u_macro (
-                .clk     (clk),
+                .clk     (macro_clk),
                 .ce_in   (enable),
                 .we_in   (write),
                 .addr_in (address),
@@ -34,7 +51,7 @@ module jdc_sram #(
             assign read_data = padded_read[WIDTH-1:0];
 
             fakeram7_256x256 u_macro (
-                .clk     (clk),
+                .clk     (macro_clk),
                 .ce_in   (enable),
                 .we_in   (write),
                 .addr_in (address),

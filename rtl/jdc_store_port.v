@@ -2,6 +2,7 @@ module jdc_store_port #(
     parameter WIDTH = 128
 ) (
     input  wire             clk,
+    input  wire             scan_en,
     input  wire             clear_enable,
     input  wire [7:0]       clear_address,
     input  wire             stream_enable,
@@ -76,6 +77,7 @@ module jdc_store_port #(
         .WIDTH (WIDTH)
     ) u_sram (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (enable),
         .write      (write),
         .address    (address),

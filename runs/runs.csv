@@ -45,3 +45,4 @@ ci_63654df,63654df,2,CI,,,,,,,,,.ci/run on a clean clone with an empty HOME on 4
 fifth_pass,7fafebe,2,sign-off --release,53392,6878,56.7,10.75,0,5.86,0,0,SIGNOFF PASS: 30 passed; record check passes; release 1.0
 ci_6a93ffd,6a93ffd,2,CI,,,,,,,,,.ci/run on a clean clone with an empty HOME on 8 threads: 5 passed in 1584 s (flow 1305 s)
 fifth_pass,ca81726,2,sign-off --release,53392,6878,56.7,10.75,0,5.86,0,0,SIGNOFF PASS: 30 passed with the two plan-level project rows in signoff/pending
+power_1_0,ca81726,2,sign-off power,53392,,,,,,,,"signoff --only power on the fifth_pass database: 60.59 mW, 41.02 in the macros (17.02 from the view, 16.15 internal)"

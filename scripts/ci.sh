@@ -35,6 +35,7 @@ mkdir -p build/ci
 step model-checks python3 -m unittest model/test_model.py
 step model-cases python3 model/make_cases.py --check
 step function signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants -j "$cores" --out build/ci/function
+step sram-read scripts/sram_read_check.sh
 step flow make ci-flow NUM_CORES="$cores"
 step early signoff_step build/ci/early.log --early build/rutland_jdc/results/3_place.odb -j "$cores" --out build/ci/early
 

@@ -56,6 +56,11 @@ sources.VSS = [
 ]
 macro_mw.fakeram_256x128 = 4.0
 
+# release 1.1 lowers the workload's power by a quarter from 60.6 mW at TT
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
 # the interface specification, section Registers: every response is OKAY
 [[allow]]
 what = "constant_output"

@@ -1,15 +1,40 @@
 # Both clock tree hooks source this file. The tree builder puts the store
-# macros on a macro tree of their own, clocked well ahead of the registers,
-# so their clock pins are taken off before the tree and each is hung on the
-# nearest register leaf of its own clock after it.
+# macros on a macro tree of their own, clocked well ahead of the registers.
+# Each macro's clock comes from a clock gate of its own beside the macro, so
+# the gate's clock pin is taken off before the tree, and each gate is hung
+# on the nearest register leaf of its own clock after it.
 set block [ord::get_db_block]
+
+proc store_gate {macro} {
+  set net [[$macro findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "clock: [$macro getName] is clocked by [$gate getName], not by a clock gate"
+      }
+      return $gate
+    }
+  }
+  error "clock: the clock pin of [$macro getName] has no driver"
+}
+
+# The gates drive the macros' 25 fF clock pins. An ICGx1 there took 143 ps
+# at SS with a 294 ps slew, past the macro's 227 ps limit, and an ICGx3 is
+# within 2 ps of the BUFx4 that drove each pin before.
+set store_gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+if {$store_gate_master eq "NULL"} {
+  error "clock: no ICGx3_ASAP7_75t_L"
+}
 
 if {![info exists ::store_clock_pins]} {
   set ::store_clock_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set pin [$inst findITerm clk]
-      lappend ::store_clock_pins [list $pin [[$pin getNet] getName]]
+      set gate [store_gate $inst]
+      $gate swapMaster $store_gate_master
+      set pin [$gate findITerm CLK]
+      lappend ::store_clock_pins [list $pin [[$pin getNet] getName] [$inst findITerm clk]]
       $pin disconnect
     }
   }
@@ -36,15 +61,14 @@ proc clock_root {net} {
   return [$net getName]
 }
 
-# Each macro gets a buffer of its own beside its clock pin, driven from the
-# net one level above the nearest leaf buffer of its clock, so that it is
-# clocked near the earliest registers. Read data leaves a macro 218 ps after
-# its clock, and its inputs come from registers, so the early edge goes to
-# the read paths and to the macros' input hold. The pin's 25 fF hung straight
-# on a leaf slowed that leaf, and three macros on one leaf were clocked
-# 250 ps after the registers. The buffer is a BUFx4, since a BUFx8 there
-# clocked the macros 0.2 to 3.1 ps before the earliest register at SS, and
-# a BUFx4 on the same wires 14 ps after it.
+# Each macro's clock gate stands beside the macro's clock pin and takes its
+# clock from the net one level above the nearest leaf buffer of its clock,
+# so that the macro is clocked near the earliest registers. Read data leaves
+# a macro 218 ps after its clock, and its inputs come from registers, so the
+# early edge goes to the read paths and to the macros' input hold. The
+# macro's pin hung straight on a leaf slowed that leaf, and three macros on
+# one leaf were clocked 250 ps after the registers. The gate takes the place
+# of the BUFx4 that drove each macro's pin before the stores were gated.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -58,11 +82,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set store_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach entry $::store_clock_pins {
-  lassign $entry pin root
-  lassign [$pin getAvgXY] found x y
+  lassign $entry pin root macro_pin
+  lassign [$macro_pin getAvgXY] found x y
   set best ""
   set distance inf
   foreach leaf [dict keys [dict get $leaves $root]] {
@@ -83,15 +106,12 @@ foreach entry $::store_clock_pins {
   if {$parent ne ""} {
     set source [[$parent findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block $store_buffer clkbuf_store_$index]
-  [$buffer findITerm A] connect $source
-  set net [odb::dbNet_create $block clknet_store_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "clock: [[$pin getInst] getName] from [$source getName], above [$best getName] [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um away"
+  set gate [$pin getInst]
+  $pin connect $source
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "clock: [[$macro_pin getInst] getName] gated by [$gate getName] from [$source getName], above [$best getName] [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um away"
   incr index
 }
 source [file join [file dirname [info script]] .. lib scan_order.tcl]
@@ -102,6 +122,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] .. lib port_clocks.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -47,6 +47,77 @@ if {[catch {repair_timing -setup -setup_margin 10 -sequence vt_swap -match_cell_
 }
 eco_report "after setup repair"
 
+# Hold keeps 8 ps on every path at the fast corner, port paths included, in
+# both modes. This view read the worst port path 1.2 ps better than sign-off
+# in the first release, which held it to 5.9 ps, and the chip needs 6 ps for
+# flat timing. A path short of it gets the cell with the most setup slack
+# among its data cells and its launching flop swapped to the next slower Vt
+# (SLVT to LVT, LVT to RVT), one cell a path in each round.
+unset_case_analysis [get_ports scan_en]
+set hold_target 8.0
+set slower {SL L L R}
+for {set round 0} {$round < 12} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 400 -endpoint_path_count 1 -slack_max $hold_target]
+  if {![llength $ends]} {
+    break
+  }
+  # the paths are read before any slack query or swap, either of which
+  # frees them
+  set path_pins {}
+  foreach end $ends {
+    set pins {}
+    foreach point [get_property $end points] {
+      lappend pins [get_full_name [get_property $point pin]]
+    }
+    lappend path_pins [list [get_full_name [get_property $end endpoint]] $pins]
+  }
+  set chosen {}
+  foreach entry $path_pins {
+    lassign $entry endpoint pins
+    set best ""
+    set best_slack 0
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[regexp {^clknet|gated_clk|^clk$} [get_full_name [get_nets -of_objects $pin]]]} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set cell [get_property $inst ref_name]
+      if {[regexp {^(DFF|ICG|fakeram|TIE)} $cell] || ![regexp {_(SL|L)$} $cell -> vt]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup > $best_slack} {
+        set best $inst
+        set best_slack $setup
+      }
+    }
+    if {$best eq "" || $best_slack < 40} {
+      puts "eco: no cell to slow on the hold path to $endpoint"
+      continue
+    }
+    dict set chosen [get_full_name $best] 1
+  }
+  set changed 0
+  foreach name [dict keys $chosen] {
+    set inst [get_cells $name]
+    regexp {^(.*)_(SL|L)$} [get_property $inst ref_name] -> base vt
+    set lib_cell [get_lib_cells -quiet */${base}_[dict get $slower $vt]]
+    if {[llength $lib_cell]} {
+      replace_cell $inst [lindex $lib_cell 0]
+      incr changed
+    }
+  }
+  puts "eco: hold round $round, [llength $ends] endpoints under $hold_target ps, $changed cells slowed"
+  if {!$changed} {
+    break
+  }
+}
+eco_report "after hold repair"
+
 # every change must be a Vt swap
 set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 set swapped 0
@@ -71,7 +142,4 @@ foreach inst [$block getInsts] {
 close $swaps
 puts "eco: $swapped cells to swap to another Vt"
 
-# hold is left to the flow, which repairs it with 10 ps of margin, since a
-# hold buffer would need new wires
-unset_case_analysis [get_ports scan_en]
 eco_report "both modes"
