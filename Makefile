@@ -25,7 +25,8 @@ SYNTH_INPUTS := $(RTL) $(SDC) $(DESIGN_CONFIG)
 FLOORPLAN_INPUTS := $(DESIGN_CONFIG) $(SDC) \
 	$(addprefix $(CURDIR)/flow/rutland_jdc/,floorplan.tcl pdn.tcl pins.tcl) \
 	$(addprefix $(CURDIR)/flow/lib/,scan.tcl taps.tcl)
-PLACE_INPUTS := $(FLOORPLAN_INPUTS) $(CURDIR)/flow/lib/scan_enable.tcl
+PLACE_INPUTS := $(FLOORPLAN_INPUTS) \
+	$(addprefix $(CURDIR)/flow/lib/,global_place.tcl spares.tcl scan_enable.tcl)
 
 # The clock tree and every later stage read layout.mk, which adds their own
 # settings to config.mk, so that a change there leaves synthesis and
@@ -69,7 +70,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan global-place place cts global-route route final eco handoff signoff \
-	ci-flow checks check-floorplan picture ci clean four-leg ir-worst
+	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four
 
 all: place
 
@@ -126,6 +127,7 @@ signoff: eco
 	signoff run signoff/rutland_jdc.toml --out build/signoff/rutland_jdc -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit $(CURDIR)/flow/lib/final_netlist.tcl \
 		> $(BUILD)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
+	NETLIST=$(RESULTS)/6_final.v scripts/flat_four.sh > /dev/null || failed="$$failed flat_four"; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan_shift_final || failed="$$failed scan_shift"; \
 	scripts/reset_xcheck.sh || failed="$$failed reset_xcheck"; \
 	scripts/sram_read_check.sh > /dev/null || failed="$$failed sram_read_check"; \
@@ -144,6 +146,10 @@ signoff: eco
 # four copies stacked as on the chip, from the hand-off views
 four-leg: handoff
 	scripts/four_leg.sh
+
+# four copies timed flat from the final netlist and sign-off's parasitics
+flat-four: eco
+	NETLIST=$(RESULTS)/6_final.v scripts/flat_four.sh
 
 # static drop with the chip's bump grid at its worst position over a copy
 ir-worst: handoff

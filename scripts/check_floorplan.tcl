@@ -438,7 +438,7 @@ dict for {clock lengths} $chain_clocks {
 set flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] ne "BLOCK" &&
-      ![string match ICG* [[$inst getMaster] getName]]} {
+      ![string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
     if {![string match SDF* [[$inst getMaster] getName]]} {
       fail "scan: [$inst getName] is a [[$inst getMaster] getName], not a scan flop"
@@ -472,6 +472,83 @@ for {set index 0} {$index < [llength $enable_nets]} {incr index} {
   set widest [expr {max($widest, $enables)}]
 }
 puts "scan_en: [llength $enable_nets] nets, at most $widest enable pins on one"
+
+# spare cells
+# The flow adds spares for 1% of the cells after global placement. The tree
+# and the repairs add about 12% more cells by the final layout, so the floor
+# is 0.8% at every stage.
+set spare_kinds {INV BUF NAND2 NOR2 XOR2 AOI21 OAI21 AO22 SDFH}
+set spare_counts {}
+set spares 0
+set others 0
+set quarters {SW 0 SE 0 NW 0 NE 0}
+set floating 0
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  if {![string match spare_* [$inst getName]]} {
+    incr others
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driven 0
+    if {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driven 1
+        }
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driven 1
+        }
+      }
+    }
+    if {!$driven} {
+      incr floating
+      if {$floating <= 5} {
+        fail "spare [$inst getName]: input [[$iterm getMTerm] getName] is not driven"
+      }
+    }
+  }
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr spares
+  regexp {^(.*?)x[0-9]} [$master getName] -> kind
+  dict incr spare_counts $kind
+  if {[$master isSequential] && [clock_port [[$inst findITerm CLK] getNet]] ne "clk"} {
+    fail "spare [$inst getName]: not clocked by clk"
+  }
+  set box [$inst getBBox]
+  set quarter [expr {[$box yMin] + [$box yMax] < 2 * $centre_y ? "S" : "N"}][expr {[$box xMin] + [$box xMax] < 2 * $centre_x ? "W" : "E"}]
+  dict incr quarters $quarter
+}
+if {$floating > 5} {
+  fail "spares: [expr {$floating - 5}] more inputs not driven"
+}
+set spare_share [expr {100.0 * $spares / max($others, 1)}]
+puts [format "spares: %d cells, %.2f%% of %d (%s), by quarter %s" $spares $spare_share $others $spare_counts $quarters]
+if {$spare_share < 0.8} {
+  fail [format "spares: %d cells are %.2f%% of the cells, less than 0.8%%" $spares $spare_share]
+}
+foreach kind $spare_kinds {
+  if {![dict exists $spare_counts $kind]} {
+    fail "spares: no $kind"
+  }
+}
+dict for {quarter count} $quarters {
+  if {$count == 0} {
+    fail "spares: none in the $quarter quarter of the core"
+  }
+}
 
 set report [open $::env(REPORTS_DIR)/check_floorplan.txt w]
 if {[llength $failures] == 0} {

@@ -11,7 +11,7 @@ def classify(instance, cell):
         return "macros"
     if cell.startswith("ICG"):
         return "clock gates"
-    if cell.startswith(("SDF", "DFF", "DHL", "DLL")):
+    if cell.startswith(("SDF", "DFF", "DHL", "DLL")) and not instance.startswith("spare_"):
         return "flops"
     if instance.startswith("spare_"):
         return "spare cells"

@@ -433,7 +433,7 @@ for master, name, pins in instances:
 
 flop_pins = {}
 for master, name, pins in instances:
-    if roles[master] == "flop":
+    if roles[master] == "flop" and not name.startswith("spare_"):
         flop_pins[name] = (master, {pin: net_of(bits[0]) if bits else None for pin, bits in pins.items()})
 
 # scan behaviour of each flop master: shift edge and inversion from SI to output

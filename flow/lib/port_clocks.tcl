@@ -192,7 +192,7 @@ set mean [port_mean]
 # whose buffer lies within 20 um and the net above its own leaf.
 set leaves {}
 foreach inst [$port_block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set leaf [port_clock_leaf $inst]
     if {[port_is_clk_leaf $leaf] && ![dict exists $leaves [$leaf getName]]} {
       dict set leaves [$leaf getName] [expr {[port_arrival [$inst getName]/CLK] - $mean}]

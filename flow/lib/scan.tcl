@@ -132,7 +132,7 @@ proc scan_stitch {} {
   set domains {}
   set roots {}
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set clock_net [[$inst findITerm CLK] getNet]

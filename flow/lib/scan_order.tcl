@@ -97,7 +97,7 @@ proc scan_order {} {
   set roots {}
   set total 0
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set leaf [[$inst findITerm CLK] getNet]
@@ -116,7 +116,7 @@ proc scan_order {} {
 
   # let go of every scan input
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       [$inst findITerm SI] disconnect
     }
   }

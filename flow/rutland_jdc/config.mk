@@ -59,7 +59,7 @@ export HOLD_SLACK_MARGIN = 10
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/lib/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/lib/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/lib/scan_enable.tcl
 
 # clock tree
