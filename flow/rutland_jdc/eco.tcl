@@ -50,9 +50,9 @@ eco_report "after setup repair"
 # Hold keeps 8 ps on every path at the fast corner, port paths included, in
 # both modes. This view read the worst port path 1.2 ps better than sign-off
 # in the first release, which held it to 5.9 ps, and the chip needs 6 ps for
-# flat timing. A path short of it gets the cell with the most setup slack
-# among its data cells and its launching flop swapped to the next slower Vt
-# (SLVT to LVT, LVT to RVT), one cell a path in each round.
+# flat timing. A path short of it gets the cell with the most setup slack,
+# at least 25 ps, among its data cells and its launching flop swapped to the
+# next slower Vt (SLVT to LVT, LVT to RVT), one cell a path in each round.
 unset_case_analysis [get_ports scan_en]
 set hold_target 8.0
 set slower {SL L L R}
@@ -95,7 +95,7 @@ for {set round 0} {$round < 12} {incr round} {
         set best_slack $setup
       }
     }
-    if {$best eq "" || $best_slack < 40} {
+    if {$best eq "" || $best_slack < 25} {
       puts "eco: no cell to slow on the hold path to $endpoint"
       continue
     }
@@ -110,6 +110,11 @@ for {set round 0} {$round < 12} {incr round} {
       replace_cell $inst [lindex $lib_cell 0]
       incr changed
     }
+  }
+  # a swap takes the wires off the cell's nets, so the parasitics are read
+  # again before the next round
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final_routed.spef
   }
   puts "eco: hold round $round, [llength $ends] endpoints under $hold_target ps, $changed cells slowed"
   if {!$changed} {
