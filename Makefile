@@ -101,12 +101,15 @@ final: route
 	$(call stage,final,$(FINAL_INPUTS),$(STAMPS)/route,$(FINAL_STEPS))
 
 # The timing ECO repairs what the routed block still misses with the final
-# report's extracted parasitics, by Vt swaps that keep every wire, and
-# remakes the final database and the GDS.
-ECO_INPUTS := $(FINAL_INPUTS) $(addprefix $(CURDIR)/flow/rutland_jdc/,eco.tcl eco_apply.tcl)
+# report's extracted parasitics, by Vt swaps that keep every wire, moves any
+# register left on a branch of the clock tree to a leaf and routes the two
+# nets again, and remakes the final database and the GDS.
+ECO_INPUTS := $(FINAL_INPUTS) $(addprefix $(CURDIR)/flow/rutland_jdc/,eco.tcl eco_apply.tcl eco_route.tcl) \
+	$(CURDIR)/flow/lib/leaf_registers.tcl
 eco: final
 	$(call stage,eco,$(ECO_INPUTS),$(STAMPS)/final,$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_apply.tcl RUN_LOG_NAME_STEM=7_eco_apply && \
+		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route && \
 		$(LAYOUT) do-6_report && $(LAYOUT) do-gds)
 
 # views for chip integration, from the final database

@@ -51,7 +51,7 @@ eco_report "after setup repair"
 # both modes. This view read the worst port path 1.2 ps better than sign-off
 # in the first release, which held it to 5.9 ps, and the chip needs 6 ps for
 # flat timing. A path short of it gets the cell with the most setup slack,
-# at least 25 ps, among its data cells and its launching flop swapped to the
+# at least 20 ps, among its data cells and its launching flop swapped to the
 # next slower Vt (SLVT to LVT, LVT to RVT), one cell a path in each round.
 unset_case_analysis [get_ports scan_en]
 set hold_target 8.0
@@ -69,11 +69,14 @@ for {set round 0} {$round < 12} {incr round} {
     foreach point [get_property $end points] {
       lappend pins [get_full_name [get_property $point pin]]
     }
-    lappend path_pins [list [get_full_name [get_property $end endpoint]] $pins]
+    set start [get_property $end startpoint]
+    set from_port [expr {[get_property $start is_port] && ![regexp {^(clk|axil_clk)$} [get_full_name $start]]}]
+    lappend path_pins [list [get_full_name [get_property $end endpoint]] $pins $from_port]
   }
   set chosen {}
+  set clocks_chosen {}
   foreach entry $path_pins {
-    lassign $entry endpoint pins
+    lassign $entry endpoint pins from_port
     set best ""
     set best_slack 0
     foreach name $pins {
@@ -95,11 +98,40 @@ for {set round 0} {$round < 12} {incr round} {
         set best_slack $setup
       }
     }
-    if {$best eq "" || $best_slack < 25} {
-      puts "eco: no cell to slow on the hold path to $endpoint"
+    if {$best ne "" && $best_slack >= 20} {
+      dict set chosen [get_full_name $best] 1
       continue
     }
-    dict set chosen [get_full_name $best] 1
+
+    # A port path that has no cell left to slow takes its register's clock
+    # earlier instead, by the leaf buffer's swap to SLVT.
+    set leaf ""
+    if {$from_port} {
+      set register [get_cells -of_objects [get_pins $endpoint]]
+      set clock_net [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
+      foreach driver [get_pins -quiet -of_objects $clock_net -filter "direction==output"] {
+        set buffer [get_cells -of_objects $driver]
+        if {[regexp {^BUF.*_L$} [get_property $buffer ref_name]]} {
+          set leaf [get_full_name $buffer]
+        }
+      }
+
+      # every register on the leaf keeps 20 ps of setup into it
+      foreach load [get_pins -quiet -of_objects $clock_net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        foreach data [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+          set slack [get_property $data slack_max]
+          if {[get_full_name $data] ne [get_full_name $load] && $slack ne "" && $slack < 20} {
+            set leaf ""
+          }
+        }
+      }
+    }
+    if {$leaf ne ""} {
+      dict set clocks_chosen $leaf 1
+    } else {
+      puts "eco: no cell to slow on the hold path to $endpoint"
+    }
   }
   set changed 0
   foreach name [dict keys $chosen] {
@@ -110,6 +142,13 @@ for {set round 0} {$round < 12} {incr round} {
       replace_cell $inst [lindex $lib_cell 0]
       incr changed
     }
+  }
+  foreach name [dict keys $clocks_chosen] {
+    set inst [get_cells $name]
+    regexp {^(.*)_L$} [get_property $inst ref_name] -> base
+    replace_cell $inst [lindex [get_lib_cells */${base}_SL] 0]
+    puts "eco: clock buffer $name to SLVT for its port registers' hold"
+    incr changed
   }
   # a swap takes the wires off the cell's nets, so the parasitics are read
   # again before the next round
@@ -122,6 +161,9 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 eco_report "after hold repair"
+set_case_analysis 0 [get_ports scan_en]
+eco_report "after hold repair, functional mode"
+unset_case_analysis [get_ports scan_en]
 
 # every change must be a Vt swap
 set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt w]
