@@ -233,3 +233,118 @@ two items below.
        unreached. The collision run covers the sweep write that waits behind
        a stream read and the load of sub-band 0, group 0 through the bypass.
      - run collision
+
+Review of the store clock gates
+-------------------------------
+
+Release 1.1 clocks each store macro through a clock gate of its own, whose
+enable is the macro's access and whose test enable is ``scan_en``, because
+the macro's timing view charges its clock pin at every edge (16.1 mW of the
+60.6 mW of release 1.0, run ``power_1_0``). The change to the clocking was
+reviewed once against the requirements, the plan and the interface
+specification, looking only for failing cases. The cases worked through were
+every use of read data (stream prefetch and reload, the same-word bypass
+with a sweep write, back-to-back updates, the sweep's read and capture,
+indirect reads and the clear), a core reset during an access, the enable's
+setup and hold at the gate, glitches on the enable, scan shift and capture,
+the sign-off modes and equivalence. None of those failed. The review found
+the three items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An ``ICGx1`` driving the macro's 25 fF clock pin takes 143 ps at SS
+       with a 294 ps slew, against 62 ps for the ``BUFx4`` it replaces. The
+       macros would be clocked about 85 ps later at SS, 40 ps after the
+       latest register, and 455 of the 828 macro input pins would miss hold
+       at FF. The slew at the pin, 220 ps, is also near the macro's own
+       227 ps limit, which sign-off does not read.
+     - high
+     - The store gates are ``ICGx3`` in the layout (``clock.tcl``), within
+       2 ps of the ``BUFx4`` at both corners with a 102 ps slew.
+     - run ``gating_trial`` (clock tree), run ``sixth_pass``
+   * - G2
+     - The plan still said that a ``BUFx4`` drives each macro and that every
+       clock gate's enable contains its domain's reset, while the store
+       gates' enable is the access alone.
+     - low
+     - The plan describes the store gates, and states that their enable
+       holds no reset because a macro has no state to clear and a reset in
+       the enable would clock the macros with ``ce_in`` low.
+     - plan, section Clocks and resets
+   * - G3
+     - The testbench's store model makes the read data unknown after an edge
+       without ``ce_in``, and behind the gate no such edge reaches the
+       macro. A consumer that took read data one cycle late (for example
+       the indirect read capturing in DONE instead of READ) would pass.
+     - medium
+     - ``scripts/sram_read_check.sh`` runs every testbench test on the RTL
+       with a store model whose read word is valid for one ``clk`` period
+       after a read and unknown at all other times. All twelve pass; with
+       the window cut to half a period all twelve fail, and a copy of the
+       RTL that takes the weight word one cycle late fails ten of twelve.
+     - ``make ci`` and ``make signoff``
+
+Findings of the release 1.0 review
+----------------------------------
+
+Release 1.0 was reviewed against the plan's own figures once it had been
+signed off. Each finding below was carried into release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last flop of scan chain 1 (``scan_out[1]``) arrived 32.3 ps
+       after the ``clk`` mean at FF, over the plan's 30 ps for port
+       registers.
+     - low
+     - After the tree, the last flop of a chain that lies more than 15 ps
+       from the mean moves to the nearest net closer to it
+       (``flow/lib/port_clocks.tcl``).
+     - R1_COVER
+   * - R2
+     - The plan's 6 ps hold margin had been read at release 1.0 to leave out
+       port paths, and the ``axil_rst_n`` port path held +5.86 ps at FF.
+     - medium
+     - The timing ECO slows cells by Vt swaps on every path, ports included,
+       that holds less than 8 ps at FF on its own parasitics.
+     - R2_COVER
+   * - R3
+     - The plan said that flat timing of the four copies reads a block's
+       own hold 4 to 6 ps worse than the block alone, and no run supported
+       it.
+     - medium
+     - ``scripts/flat_four.sh`` times the four copies flat at SS and FF.
+       Every path inside a copy and at its ports reads within 0.02 ps of
+       the block alone, and the plan and integration notes give its figures.
+     - R3_COVER
+   * - R4
+     - The block had no spare cells, so any fix after release needed a full
+       re-implementation.
+     - medium
+     - 480 spare cells in 40 clusters after global placement
+       (``flow/lib/spares.tcl``), listed in the integration notes and held
+       by ``check_floorplan.tcl``.
+     - R4_COVER
+   * - R5
+     - 1,938 hold buffers stood before input-port registers, which the
+       integration notes called unavoidable, while the plan allows port
+       registers 30 ps either side of the mean and the input paths have 470
+       to 570 ps of setup room.
+     - low
+     - R5_FIX
+     - R5_COVER

@@ -207,6 +207,60 @@ Chains 0 to 5 hold 213 flops and chains 6 to 21 hold 212, and chains 22 and
 4,933 flops are on a chain, and ``scripts/scan_shift.sh`` shifts a 229-bit
 pattern through every chain of the final netlist without an error.
 
+Spare cells
+-----------
+
+``flow/lib/spares.tcl`` places spare gates for metal-only changes after
+global placement, 1% of the placed cells, in 40 clusters of twelve about
+18 um apart over the standard-cell area: 30 clusters in three lines across
+the logic band (y of about 102, 120 and 138 um) and five in each of the
+west and east strips beside the macros (x of about 12 and 181 um). None
+stands in the macro channels, so the sequencer and the bypass in the centre
+channel have their nearest spares at its north end. Each cluster has one
+``TIELOx1_ASAP7_75t_L`` (instance ``spare_N_tie``, net ``spare_N_low``)
+that holds every input low. Outputs are unconnected. The logic cells and
+the tie nets are ``dont_touch``, which an ECO must clear before it rewires
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1_ASAP7_75t_R``
+     - 80
+     -
+   * - ``BUFx2_ASAP7_75t_R``
+     - 40
+     -
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 80
+     -
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 80
+     -
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 40
+     -
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 40
+     -
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 40
+     -
+   * - ``AO22x1_ASAP7_75t_R``
+     - 40
+     - a multiplexer with one of the inverters
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 40
+     - clock on ``clk``, ``D``, ``SI`` and ``SE`` tied low, on no chain
+
+The spare flops are clocked from the ``clk`` tree, so that a change needs
+only their data pins. A change on ``axil_clk`` must move a spare flop's clock
+pin. The logic cells are RVT, which a metal-only change cannot swap, so a
+spare on a critical path is slow.
+
 Hold margin
 -----------
 

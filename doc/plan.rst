@@ -114,36 +114,64 @@ between the two clocks, in both directions (30 + 20 ps for setup and
 
 Each reset is captured by one port register, and every internal reset and
 every READY gating is driven from it. The scan flops have no reset pin, so
-every reset is synchronous and every clock gate's enable contains its
-domain's reset.
+every reset is synchronous and the enable of every clock gate in front of
+registers contains its domain's reset.
 
 Clock gates (``ICGx1_ASAP7_75t_L`` behind the clock-gate wrapper, with
 ``scan_en`` as test enable) stop the datapath ranks without a valid bin, the
 sequencer between sweeps and clears, and the register file between accesses.
 Each enable also contains every event that its registers must take.
 
-The SRAM clock pins join the register tree rather than a separate macro tree,
-so that the macros and the flops that talk to them are balanced. Each macro
-is driven by a ``BUFx4`` of its own from the tree level above the nearest
-leaf. The plan puts the macros inside the range of the register arrivals,
-near its early end. A ``BUFx8`` there clocked them 0.2 to 3 ps before the
-earliest register at SS (run ``third_pass``), and two buffers led to a
-layout that missed hold (run ``fourth_pass``). On the same wires a
-``BUFx4`` moves them 17 ps later, to 14 ps after the earliest register
-(timed on the database of run ``closing``). Run ``fifth_pass`` built them so
-and clocks them 14 ps after the earliest register at SS and 11 ps at FF. The early edge
-suits both sides of a macro. Its read data leaves 218 ps after the clock
-(240 ps with the derate) and feeds the longest paths out of the macros,
-while its inputs come from registers and need 50 ps of hold. Registers on
-port paths must arrive within 30 ps of the tree's mean.
+Each store macro has a clock gate of its own in the SRAM wrapper, whose
+enable is the macro's access (``ce_in``). The macro's timing view charges
+its clock pin at every edge whatever ``ce_in`` is, 2.69 mW a macro at TT,
+and the stores are accessed in about 5% of the workload's cycles. Read data
+is used only in the cycle after a read, so no data is lost with the clock.
+The enable holds no reset, because a macro has no state to clear and a
+reset in the enable would clock it with ``ce_in`` low. In scan shift the
+test enable opens the gate, the macros take whatever reads and writes the
+shifting registers ask for, and the clear after the core reset sets every
+word again.
+
+The store gates join the register tree rather than a separate macro tree,
+so that the macros and the flops that talk to them are balanced. Each gate
+stands beside its macro's clock pin and takes its clock from the tree level
+above the nearest leaf. The plan puts the macros inside the range of the
+register arrivals, near its early end. The gate is an ``ICGx3`` in the
+layout, whose delay into the macro's 25 fF pin is within 2 ps of the
+``BUFx4`` that drove the pin in release 1.0 (an ``ICGx1`` would take
+143 ps at SS with a 294 ps slew). The early edge suits both sides of a
+macro. Its read data leaves 218 ps after the clock (240 ps with the
+derate) and feeds the longest paths out of the macros, while its inputs
+come from registers and need 50 ps of hold.
+
+Registers on port paths must arrive within 30 ps of the tree's mean. The
+input delays are given at the mean arrival, so an input register clocked
+after the mean needs hold buffers on its port path, while those paths have
+470 ps or more of setup to spare. After the tree, ``flow/lib/port_clocks.tcl``
+gives a leaf that holds mostly input registers a buffer of its own from the
+level above its parent, where that moves the leaf at least 5 ps earlier and
+no more than 27 ps ahead of the mean, and moves the last flop of a scan
+chain that lies more than 15 ps from the mean to a nearer net.
 
 Hold is repaired to 10 ps of slack, counted after the 8 ps uncertainty,
-through the flow. The timing ECO on the routed block swaps Vt only and
-leaves hold as the flow left it. Flat timing of the four copies
-on the chip reads a block's own hold 4 to 6 ps worse than the block alone,
-so the block keeps at least 6 ps of hold slack at sign-off on its paths
-between registers. A path from an input port is timed at the chip from the
-chip's own driver, so the port budgets govern it instead.
+through the flow. The timing ECO on the routed block then swaps the Vt of
+cells on any path, port paths included, that holds less than 8 ps at FF on
+its own parasitics, so that every path keeps at least 6 ps at sign-off. A
+cell is slowed only with 20 ps of setup slack through it. Where a port path
+has no such cell left, the leaf buffer of its register goes to SLVT, which
+clocks the register earlier, if every register on that leaf keeps 20 ps of
+setup. The ECO also moves any register that the tree builder left on a
+branch net, whose wire spans the branch, to the nearest leaf of its tree and
+routes the two nets again.
+The 6 ps were first set aside for flat timing of the four copies on the
+chip, estimated at 4 to 6 ps worse than the block alone. Timed flat in
+OpenSTA (``scripts/flat_four.sh``, each copy's netlist and sign-off
+parasitics, 20 ps of clock skew between neighbouring copies), every path
+inside a copy and at its ports reads within 0.02 ps of the block alone at
+SS and FF (release 1.0 database of run ``fifth_pass``), so flat timing
+needs no margin of its own. The block keeps the 6 ps on every path as a
+reserve for the chip's clock and drivers at its ports.
 
 Timing budgets
 --------------

@@ -289,6 +289,16 @@ bad input. ``make signoff`` runs all of them on the final database.
        that every flop lies on exactly one chain, with one clock and at most
        400 flops a chain, and shifts a pseudo-random pattern longer than the
        longest chain through all 24 chains in Verilator.
+   * - ``scripts/sram_read_check.sh``
+     - Every run of the testbench on the RTL in Verilator, with a store model
+       whose read word is valid from a read's clock edge until just past the
+       next ``clk`` edge and a fresh random word at every other time (after a
+       write, after the window, at power-up). A run passes only with the
+       bench's PASS and no model error. It stands in for the unknown read
+       data that the store gates hide from the testbench's own model (design
+       review, item G3). It failed all twelve runs with the window cut to half
+       a period, and ten of twelve on a copy of the RTL that took the weight
+       word one cycle late. ``make ci`` runs it too.
    * - ``scripts/reset_xcheck.sh``
      - Four-state simulation of the RTL in Icarus from an unknown state. No
        control output is unknown after each reset, applied alone and together
@@ -297,9 +307,13 @@ bad input. ``make signoff`` runs all of them on the final database.
      - Utilization against 54% (placed database only), SLVT at most 28% of the
        cells, outline, keep-outs, macro order and orientation, pin sides and
        order, signal layers and chains, and at most 32 enable pins on each
-       net of the ``scan_en`` tree. ``CHECK_FINAL=1`` judges the final
-       database as it stands, without fillers. The enable limit failed on
-       the placement of run ``closing`` (63 nets over 32, up to 136 pins).
+       net of the ``scan_en`` tree, and the spare cells: at least 0.8% of
+       the cells, every kind present, spares in each quarter of the core,
+       every spare input driven and every spare flop on ``clk``.
+       ``CHECK_FINAL=1`` judges the final database as it stands, without
+       fillers. The enable limit failed on the placement of run ``closing``
+       (63 nets over 32, up to 136 pins), and the spare check on the
+       placement of run ``fifth_pass``, which has none.
    * - ``scripts/report_loops.tcl``
      - Worst path of each group accumulator back to itself and of the update
        write through the bypass into the next-group weight register, with
@@ -321,6 +335,16 @@ bad input. ``make signoff`` runs all of them on the final database.
      - Four copies stacked at the integration notes' pitch: legality, pins on
        the tracks, the joined sample-bus pairs, the channel's tracks, the
        supply straps, and each hop's setup and hold at SS and FF.
+   * - ``scripts/flat_four.sh``
+     - The four stacked copies timed flat in OpenSTA at SS and FF, one session
+       a corner: each copy's final netlist with sign-off's parasitics read at
+       its own instance, the block's port budgets and uncertainties on each
+       copy's ports, 5% OCV, ``scan_en`` at 0, the odd copies clocked 20 ps
+       after the even ones, and each hop as the 6.48 um channel wire. Worst
+       setup and hold inside a copy, at its ports and on the hops, flat and
+       alone. It failed with a missing SPEF, with 100 nets cut out of a SPEF,
+       with a copy's SPEF read at another copy, and with 80 ps between
+       copies.
    * - ``scripts/ir_worst.sh``
      - Sign-off's power and IR checks with one 50 um bump grid at its worst
        position over the stacked copies (``scripts/bump_positions.py``).
@@ -374,3 +398,15 @@ Weaknesses
 * The prefetch exception at a closing bin is seen at the ports only through
   the length of a held sweep (see Prefetch at a closing bin). The fifth part
   of ``reset_timing`` pins that length to this design's own figure.
+* Mutant 110 of sign-off's draw (``read_go`` stuck at 1 in the sweep enable
+  of gradient store 1) survives on the RTL of release 1.1. It adds sweep
+  reads of that store in cycles in which the sequencer does not use them,
+  which no port shows, and it opens the store's clock gate for them, so
+  sign-off does not set it aside as a change of an idle macro's pins. It
+  changes power only. The testbench is fixed, and ``sram_read_check.sh``
+  prints each store's access counts but holds them to no expected figure.
+  The mutant figures still pass (30 of 30, and 19 of 20 in control logic).
+* ``sram_read_check.sh`` sees a late read only where the random word reaches
+  an output that the testbench compares, so a misuse on few bits can pass by
+  chance, and the words are the same in every run. It runs in Verilator,
+  which has two states, and does not run scan mode.

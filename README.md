@@ -17,7 +17,14 @@ in one row on the south edge, mirrored about the centre channel of the update
 sequencer, the pin channels between the pairs, and the datapath in the band
 above them.
 
-**Release 1.0.** This commit is release 1.0 of the block. On the routed
+**Release 1.1 in progress.** Release 1.0 is commit c014e62, and its figures
+below are from that commit. The commits after it rework the block for power
+(clock gates on the six stores, spare cells, flat timing of the four copies,
+hold and port-register fixes in the flow and the ECO) and are not yet signed
+off; `runs/power_1_0.rst` and `runs/gating_trial.rst` record what was
+measured so far.
+
+**Release 1.0.** Commit c014e62 is release 1.0 of the block. On the routed
 layout of run `fifth_pass`, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
 gives `SIGNOFF PASS rutland_jdc: 29 passed` and every script of the project
 passes, and `signoff run signoff/rutland_jdc.toml --release` on the same
