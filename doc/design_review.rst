@@ -315,14 +315,14 @@ signed off. Each finding below was carried into release 1.1.
      - After the tree, the last flop of a chain that lies more than 15 ps
        from the mean moves to the nearest net closer to it
        (``flow/lib/port_clocks.tcl``).
-     - R1_COVER
+     - run ``sixth_pass`` (``report_clocks.tcl``, sign-off clocks)
    * - R2
      - The plan's 6 ps hold margin had been read at release 1.0 to leave out
        port paths, and the ``axil_rst_n`` port path held +5.86 ps at FF.
      - medium
      - The timing ECO slows cells by Vt swaps on every path, ports included,
        that holds less than 8 ps at FF on its own parasitics.
-     - R2_COVER
+     - run ``sixth_pass`` (ECO log, sign-off slack)
    * - R3
      - The plan said that flat timing of the four copies reads a block's
        own hold 4 to 6 ps worse than the block alone, and no run supported
@@ -331,7 +331,7 @@ signed off. Each finding below was carried into release 1.1.
      - ``scripts/flat_four.sh`` times the four copies flat at SS and FF.
        Every path inside a copy and at its ports reads within 0.02 ps of
        the block alone, and the plan and integration notes give its figures.
-     - R3_COVER
+     - ``make signoff``, run ``sixth_pass``
    * - R4
      - The block had no spare cells, so any fix after release needed a full
        re-implementation.
@@ -339,12 +339,18 @@ signed off. Each finding below was carried into release 1.1.
      - 480 spare cells in 40 clusters after global placement
        (``flow/lib/spares.tcl``), listed in the integration notes and held
        by ``check_floorplan.tcl``.
-     - R4_COVER
+     - ``check_floorplan.tcl``, run ``sixth_pass``
    * - R5
      - 1,938 hold buffers stood before input-port registers, which the
        integration notes called unavoidable, while the plan allows port
        registers 30 ps either side of the mean and the input paths have 470
        to 570 ps of setup room.
      - low
-     - R5_FIX
-     - R5_COVER
+     - After the tree, a leaf of input registers gets a buffer of its own
+       from the level above its parent where that moves it at least 5 ps
+       earlier, within 27 ps of the mean (``port_clocks.tcl``), and the ECO
+       swaps a port register's leaf buffer to SLVT where its hold needs it.
+       The tree of run ``sixth_pass`` put some input leaves 31 to 39 ps after
+       the mean, and the count after the tree stayed at 1,926 (1,884 in
+       release 1.0), so the item stays open.
+     - run ``sixth_pass`` (``hold_buffers.tcl``)
