@@ -109,7 +109,9 @@ ECO_INPUTS := $(FINAL_INPUTS) $(addprefix $(CURDIR)/flow/rutland_jdc/,eco.tcl ec
 eco: final
 	$(call stage,eco,$(ECO_INPUTS),$(STAMPS)/final,$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_apply.tcl RUN_LOG_NAME_STEM=7_eco_apply && \
-		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route && \
+		{ $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route || \
+		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_2 || \
+		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_3; } && \
 		$(LAYOUT) do-6_report && $(LAYOUT) do-gds)
 
 # views for chip integration, from the final database
