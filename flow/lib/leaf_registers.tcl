@@ -3,7 +3,9 @@
 # register of the sequencer's gated tree saw an 82 ps clock slew at TT,
 # against sign-off's 60 ps. Each one moves to the nearest leaf of its own
 # branch's tree, except the last flops of the scan chains, which
-# port_clocks.tcl may have hung on a branch on purpose, and the spares.
+# port_clocks.tcl may have hung on a branch on purpose, and the spares. A
+# register whose tree is not the one of its clock net in the synthesized
+# netlist also moves to a leaf of its own tree.
 proc leaf_registers_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
@@ -46,8 +48,28 @@ proc leaf_registers_drives_port {inst} {
   return 0
 }
 
-proc leaf_registers_move {} {
+# the clock net of each register in the synthesized netlist, by name
+# without escapes
+proc leaf_registers_synthesized {netlist} {
+  set channel [open $netlist]
+  set text [read $channel]
+  close $channel
+  set clocks {}
+  foreach {match name net} [regexp -all -inline {\n\s*(?:DFF|SDF)\S*\s+\\?(\S+)\s+\(\s*\.CLK\(\\?([^ )]+)\s*\)} $text] {
+    dict set clocks $name $net
+  }
+  if {![dict size $clocks]} {
+    error "leaf registers: no register found in $netlist"
+  }
+  return $clocks
+}
+
+proc leaf_registers_move {{netlist ""}} {
   set block [ord::get_db_block]
+  set synthesized {}
+  if {$netlist ne ""} {
+    set synthesized [leaf_registers_synthesized $netlist]
+  }
 
   # leaves: nets driven by a clock buffer that drive no clock buffer
   set leaves {}
@@ -69,7 +91,7 @@ proc leaf_registers_move {} {
     if {$buffers} {
       dict set branches [$net getName] 1
     } else {
-      dict lappend leaves [leaf_registers_root $net] $driver
+      dict lappend leaves [string map {\\ {}} [leaf_registers_root $net]] $driver
     }
   }
 
@@ -80,10 +102,19 @@ proc leaf_registers_move {} {
     }
     set pin [$inst findITerm CLK]
     set net [$pin getNet]
-    if {$net eq "NULL" || ![dict exists $branches [$net getName]] || [leaf_registers_drives_port $inst]} {
+    if {$net eq "NULL"} {
       continue
     }
-    set root [leaf_registers_root $net]
+    set root [string map {\\ {}} [leaf_registers_root $net]]
+
+    # a register hung on another tree than its own goes back to its own
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $synthesized $name] && [dict get $synthesized $name] ne $root} {
+      puts "leaf registers: [$inst getName] is on the tree of $root, not [dict get $synthesized $name]"
+      set root [dict get $synthesized $name]
+    } elseif {![dict exists $branches [$net getName]] || [leaf_registers_drives_port $inst]} {
+      continue
+    }
     if {![dict exists $leaves $root]} {
       error "leaf registers: [$inst getName] has no leaf of $root to move to"
     }

@@ -19,7 +19,7 @@ if {[file exists $extra_file]} {
 }
 
 global_route -start_incremental
-set nets [leaf_registers_move]
+set nets [leaf_registers_move $::env(RESULTS_DIR)/1_synth.v]
 if {![llength $nets]} {
   puts "eco_route: no register on a branch net"
   exit
