@@ -210,6 +210,12 @@ for {set chain 0} {$chain < 22} {incr chain} {
   if {abs($offset) <= 15} {
     continue
   }
+  # only within the flop's own tree, so that a gated flop stays gated
+  set own_root [clock_root [[$driver findITerm CLK] getNet]]
+  if {$own_root ne "clk"} {
+    puts [format "port clocks: scan_out\[%d\] from %s stays %.1f ps from the mean, behind the clock gate of %s" $chain [$driver getName] $offset $own_root]
+    continue
+  }
   lassign [[$driver findITerm CLK] getAvgXY] found x y
   set best ""
   set best_offset $offset
