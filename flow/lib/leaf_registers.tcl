@@ -2,10 +2,9 @@
 # buffers of the next level, where the wire spans the whole branch. One such
 # register of the sequencer's gated tree saw an 82 ps clock slew at TT,
 # against sign-off's 60 ps. Each one moves to the nearest leaf of its own
-# branch's tree, except the last flops of the scan chains, which
-# port_clocks.tcl may have hung on a branch on purpose, and the spares. A
-# register whose tree is not the one of its clock net in the synthesized
-# netlist also moves to a leaf of its own tree.
+# branch's tree, the spares aside. A register whose tree is not the one of
+# its clock net in the synthesized netlist also moves to a leaf of its own
+# tree.
 proc leaf_registers_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
@@ -20,48 +19,6 @@ proc leaf_registers_root {net} {
     set net [[$driver findITerm A] getNet]
   }
   return [$net getName]
-}
-
-# a flop whose output reaches a port through buffers alone
-proc leaf_registers_drives_port {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set frontier [list [$iterm getNet]]
-    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
-      set next {}
-      foreach net $frontier {
-        if {[llength [$net getBTerms]]} {
-          return 1
-        }
-        foreach sink [$net getITerms] {
-          set cell [$sink getInst]
-          if {[$sink isInputSignal] && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
-            lappend next [[$cell findITerm Y] getNet]
-          }
-        }
-      }
-      set frontier $next
-    }
-  }
-  return 0
-}
-
-# the clock net of each register in the synthesized netlist, by name
-# without escapes
-proc leaf_registers_synthesized {netlist} {
-  set channel [open $netlist]
-  set text [read $channel]
-  close $channel
-  set clocks {}
-  foreach {match name net} [regexp -all -inline {\n\s*(?:DFF|SDF)\S*\s+\\?(\S+)\s+\(\s*\.CLK\(\\?([^ )]+)\s*\)} $text] {
-    dict set clocks $name $net
-  }
-  if {![dict size $clocks]} {
-    error "leaf registers: no register found in $netlist"
-  }
-  return $clocks
 }
 
 proc leaf_registers_move {{netlist ""}} {
@@ -112,7 +69,7 @@ proc leaf_registers_move {{netlist ""}} {
     if {[dict exists $synthesized $name] && [dict get $synthesized $name] ne $root} {
       puts "leaf registers: [$inst getName] is on the tree of $root, not [dict get $synthesized $name]"
       set root [dict get $synthesized $name]
-    } elseif {![dict exists $branches [$net getName]] || [leaf_registers_drives_port $inst]} {
+    } elseif {![dict exists $branches [$net getName]]} {
       continue
     }
     if {![dict exists $leaves $root]} {

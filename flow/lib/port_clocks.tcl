@@ -188,8 +188,10 @@ report_worst_slack -max -digits 1
 set mean [port_mean]
 
 # Chains end on whatever leaf the stitching reached last. A last flop more
-# than 15 ps from the mean moves to the net nearest the mean among the leaves
-# whose buffer lies within 20 um and the net above its own leaf.
+# than 15 ps from the mean moves to the leaf nearest the mean among those
+# whose buffer lies within 20 um. The net above its own leaf is no choice,
+# since its wire spans the branch (64 ps of clock slew at TT in run
+# sixth_pass, against sign-off's 60 ps).
 set leaves {}
 foreach inst [$port_block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
@@ -226,14 +228,6 @@ for {set chain 0} {$chain < 22} {incr chain} {
     if {$distance <= 20 && abs($leaf_offset) < abs($best_offset)} {
       set best $leaf_name
       set best_offset $leaf_offset
-    }
-  }
-  set leaf_buffer [port_driver [[$driver findITerm CLK] getNet]]
-  if {$leaf_buffer ne "" && [regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
-    set parent_offset [expr {[port_arrival [$leaf_buffer getName]/A] - $mean}]
-    if {abs($parent_offset) < abs($best_offset)} {
-      set best [[[$leaf_buffer findITerm A] getNet] getName]
-      set best_offset $parent_offset
     }
   }
   if {$best ne ""} {
