@@ -21,6 +21,22 @@ proc leaf_registers_root {net} {
   return [$net getName]
 }
 
+# the clock net of each register in the synthesized netlist, by name
+# without escapes
+proc leaf_registers_synthesized {netlist} {
+  set channel [open $netlist]
+  set text [read $channel]
+  close $channel
+  set clocks {}
+  foreach {match name net} [regexp -all -inline {\n\s*(?:DFF|SDF)\S*\s+\\?(\S+)\s+\(\s*\.CLK\(\\?([^ )]+)\s*\)} $text] {
+    dict set clocks $name $net
+  }
+  if {![dict size $clocks]} {
+    error "leaf registers: no register found in $netlist"
+  }
+  return $clocks
+}
+
 proc leaf_registers_move {{netlist ""}} {
   set block [ord::get_db_block]
   set synthesized {}
