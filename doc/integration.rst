@@ -264,13 +264,45 @@ spare on a critical path is slow.
 Hold margin
 -----------
 
-Flat timing of several copies on a chip reads a block's own hold a few
-picoseconds worse than the block alone. The block is therefore repaired to
-10 ps of hold slack through the flow, and keeps at least 6 ps at sign-off
-on its paths between registers, counted after the 8 ps hold uncertainty.
-A path from an input port is timed at the chip from the chip's own driver,
-so its margin is set by the port budget instead. The timing ECO swaps Vt
-only and leaves hold as the flow left it.
+The block is repaired to 10 ps of hold slack through the flow, and the
+timing ECO then slows cells by Vt swaps on every path, port paths included,
+that holds less than 8 ps at FF on its own parasitics, so that every path
+keeps at least 6 ps at sign-off, counted after the 8 ps hold uncertainty.
+``scripts/flat_four.sh`` times the four copies flat at SS and FF from the
+final netlist and the sign-off parasitics, with 20 ps of clock skew between
+neighbouring copies. Every path inside a copy and at its ports reads within
+0.6 ps of the block alone, so flat timing takes nothing from the margin.
+In run ``sixth_pass`` (release 1.1, not yet signed off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - between registers of a copy
+     - +10.0 ps
+     - +18.1 ps
+     - +369.9 ps
+     - +8.1 ps
+   * - from and to the ports of a copy
+     - +70.9 ps
+     - +18.0 ps
+     - +254.1 ps
+     - +7.0 ps
+   * - sample-bus hops, worst of three
+     - +390.7 ps
+     - +165.1 ps
+     - +641.6 ps
+     - +55.5 ps
+
+The hops are timed between registers with 5% OCV on both copies' trees, so
+they read less than the Liberty check of the four-leg script, which carries
+no derate.
+
+Release 1.0 (run ``fifth_pass``) figures follow.
 
 The worst hold slack between registers is +7.5 ps at FF. The worst of all
 paths is +5.86 ps at FF, on the register reset port path (``axil_rst_n`` to

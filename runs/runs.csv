@@ -46,3 +46,8 @@ fifth_pass,7fafebe,2,sign-off --release,53392,6878,56.7,10.75,0,5.86,0,0,SIGNOFF
 ci_6a93ffd,6a93ffd,2,CI,,,,,,,,,.ci/run on a clean clone with an empty HOME on 8 threads: 5 passed in 1584 s (flow 1305 s)
 fifth_pass,ca81726,2,sign-off --release,53392,6878,56.7,10.75,0,5.86,0,0,SIGNOFF PASS: 30 passed with the two plan-level project rows in signoff/pending
 power_1_0,ca81726,2,sign-off power,53392,,,,,,,,"signoff --only power on the fifth_pass database: 60.59 mW, 41.02 in the macros (17.02 from the view, 16.15 internal)"
+gating_trial,92eaf52,2,clock tree,52781,,,18.3,,8.8,,,"store gates as ICGx3, port clocks; 3,817 hold buffers against 4,058 in release 1.0 after the tree"
+gating_trial,92eaf52,2,global route,,,,3.8,,,0,,"no overflow; 144 hold buffers; the worst setup is on scan_en into the register file's gate"
+sixth_pass,6d5c995,2,detailed route,,,,,,,0,0,"flow from an empty build folder, 8 threads, 2 h 20 min"
+sixth_pass,809d06d,2,ECO,,,,10.5,,3.5,,,"ECO view; 234 Vt swaps incl. 27 leaf buffers to SLVT; clear_address[6] moved to a leaf, 3 nets routed again"
+sixth_pass,c4596aa,2,sign-off,53576,6925,56.9,10.02,0,7.00,0,0,"SIGNOFF FAIL: equiv, rtl (2 chain ends on the ungated tree), clocks (64.0 ps slew at TT); power 45.18 mW"

@@ -5,40 +5,71 @@ DOCSIS 4.0 full-duplex node. It subtracts the leakage of the leg's own
 downstream signal from the 12,288 bins of each OFDMA symbol, equalizes and
 slices every bin, and learns its cancelling weights with a sign-error LMS rule,
 one set for each group of 16 bins. It is a flat hard macro on ASAP7 at
-1.0 GHz with two taps per reference and six `fakeram_256x128` stores, placed
-four times on the chip. The 256-bit DAC sample bus of the four legs crosses it
+1.0 GHz with two taps per reference and six `fakeram_256x128` stores, each
+clocked only in the cycles that access it, placed four times on the chip. The 256-bit DAC sample bus of the four legs crosses it
 from north to south, so the copies stack and pass the bus straight on.
 
 ![Layout of run fifth_pass](doc/images/layout.png)
 
-The picture shows the routed layout of run `fifth_pass` (flow at commit
-6e47e90), made by `make picture` with fill cells hidden: the six store macros
-in one row on the south edge, mirrored about the centre channel of the update
-sequencer, the pin channels between the pairs, and the datapath in the band
-above them.
+The picture shows the routed layout of run `fifth_pass` (release 1.0), made
+by `make picture` with fill cells hidden: the six store macros in one row on the
+south edge, mirrored about the centre channel of the update sequencer, the
+pin channels between the pairs, and the datapath in the band above them.
 
-**Release 1.1 in progress.** Release 1.0 is commit c014e62, and its figures
-below are from that commit. The commits after it rework the block for power
-(clock gates on the six stores, spare cells, flat timing of the four copies,
-hold and port-register fixes in the flow and the ECO) and are not yet signed
-off; `runs/power_1_0.rst` and `runs/gating_trial.rst` record what was
-measured so far.
-
-**Release 1.0.** Commit c014e62 is release 1.0 of the block. On the routed
-layout of run `fifth_pass`, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
-gives `SIGNOFF PASS rutland_jdc: 29 passed` and every script of the project
-passes, and `signoff run signoff/rutland_jdc.toml --release` on the same
-database gives `SIGNOFF PASS rutland_jdc: 30 passed`, record check included.
-The hand-off views in `views/` come from this database. What stays open is
-listed under Open items below and, for the two misses of the plan's own
-figures, in `signoff/pending` as rows of the project's own; none of it fails
-a sign-off check. With those rows committed (commit ca81726), `signoff run
---release` on the same database again gives `SIGNOFF PASS rutland_jdc: 30
-passed`.
+**Release 1.1, not yet signed off.** Release 1.1 lowers the workload's power from 60.6 to 45.2 mW and carries
+the findings of the release 1.0 review, and it is not yet signed off. Run
+`sixth_pass` built it from an empty build folder, and its recording
+sign-off run gave `SIGNOFF FAIL rutland_jdc: 26 passed; failed: equiv, rtl,
+clocks`. All three come from `flow/lib/port_clocks.tcl`, which moved the
+last flops of scan chains 6 and 7 (accumulator registers behind a clock
+gate) to a leaf of the ungated tree, so that their next states changed, and
+hung the last flop of chain 0 on the branch above its leaf, where it saw
+64.0 ps of clock slew at TT against 60 ps. `port_clocks.tcl` is corrected
+(commits 9c4158c and ef29505), and the ECO stage now moves every register
+that sits on a branch net or on another tree than its synthesized clock
+to a leaf of its own tree and routes those nets again (commit 5fe8c5e). The
+corrected ECO on the `sixth_pass` database had not finished its sign-off
+when this was written, and no release run of 1.1 was made. Every other
+check of the run passed, with power 45.18 mW against the 46.0 mW goal, and
+every project script passed.
 
 ## Targets and results
 
-Every figure is from run `fifth_pass` (`runs/fifth_pass.rst`): the flow
+Every figure is from run `sixth_pass` (`runs/sixth_pass.rst`) unless a row
+names another run: the flow from an empty build folder on a clone of commit
+6d5c995 with 8 threads, its ECO stage again at commit 809d06d, and `make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in the same clone at commit
+c4596aa. That sign-off run failed three checks (see above), so these
+figures are not signed off.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Power | at most 46.0 mW on the bench workload at TT (release 1.1 goal) | 45.18 mW: macros 25.66 (24.0 stated, 1.66 from the view), logic 10.16, flops 5.44, clock tree 3.93, leakage 0.88 |
+| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +10.02 ps setup at SS, met in both modes at SS, TT and FF |
+| Hold | SS and FF, 8 ps uncertainty; the plan keeps 6 ps on every path | +7.00 ps at FF (the `axil_rst_n` port path), +18.0 ps at SS |
+| Flat timing of four copies | plan | flat equals alone within 0.6 ps inside a copy and at its ports; hops +390.7 ps setup at SS, +55.5 ps hold at FF (`flat_four.sh`) |
+| Accumulator loops | single cycle at SS | +130.4 ps or more (`report_loops.tcl`; the 130.4 ps lane holds one of the two misplaced flops) |
+| Bypass into the next-group weight register | single cycle at SS | +54.9 ps on the update data, +40.3 ps on the select |
+| Sweep write data into the weight macros | single cycle at SS | +13.7 ps |
+| Clocks | a built tree, 60 ps clock slew at TT; port registers within 30 ps of the mean (plan), 50 ps (sign-off) | FAIL: 64.0 ps slew at TT on `stage_two[254]` (chain 0's end); latency 313 ps, skew 70.9 ps; port skew 33.9 ps |
+| Equivalence | final netlist equal to the synthesized one | FAIL: 2 of 4,939 registers (chain ends 6 and 7 on the ungated tree) |
+| Slew | 320 ps | pass |
+| Throughput, latency | 1 bin per cycle, 12 cycles | 1.0, 12 in all twelve runs |
+| Size | about 50,000 placed cells | 53,576 placed cells; 48,957 synthesized; 480 spare cells |
+| Outline | die at most 28,684 um2 | 192.456 x 149.04 um, unchanged |
+| Utilization | 54% starting | 56.9% |
+| Coverage | 90% of lines and branches | 100% and 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 95% (mutant 110 survives, see Open items) |
+| Static IR drop | 3% per rail | 1.19% at the committed bumps |
+| Routing, DRC, LVS | no violation; no class of error beyond a stock block's | 0 router violations; DRC and LVS pass |
+| CI | `.ci/run` on a clean clone, empty HOME | passed at commit 809d06d on 6 threads in 1,401 s |
+
+## Release 1.0
+
+Release 1.0 is commit c014e62. Its figures are from run `fifth_pass`
+(`runs/fifth_pass.rst`), and its power breakdown from run `power_1_0`.
+
+Every figure below is from run `fifth_pass` (`runs/fifth_pass.rst`): the flow
 through the ECO stage on a clone of commit 6e47e90 whose build folder started
 empty, then `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in the same clone
 at commit 4bef3a3, which changed none of the flow's inputs (the stage stamps
@@ -78,7 +109,25 @@ the RTL and on the synthesized and final netlists (runs `mutants_held` and
 `runs/runs.csv` holds the table of runs and `runs/signoff.csv` the figures of
 the recorded sign-off run.
 
-## Closed in this release
+## Closed in release 1.1
+
+- Power: each store is clocked through a clock gate of its own whose
+  enable is its access (`rtl/jdc_sram.v`), since the macro's view charges
+  its clock pin at every edge. The macros' share of the view fell from
+  17.02 to 1.66 mW and the workload's power from 60.59 to 45.18 mW (goal
+  46.0 mW). The change has its review (design review, items G1 to G3): the
+  gates are `ICGx3` in the layout, and `scripts/sram_read_check.sh` holds
+  every use of read data to the cycle after a read.
+- R2, hold on every path: the ECO slows cells by Vt swaps on any path under
+  8 ps at FF, port paths included; the worst path holds +7.00 ps at FF.
+- R3, flat timing: `scripts/flat_four.sh` times the four copies flat at SS
+  and FF, and every path inside a copy and at its ports reads as the block
+  alone. The plan and the integration notes carry its figures.
+- R4, spare cells: 480 in 40 clusters, listed in the integration notes and
+  held by `check_floorplan.tcl`.
+- CI runs `sram_read_check.sh` and the spare-cell check.
+
+## Closed in release 1.0
 
 - Slew: the resizer had left 136 scan-enable pins on one net, which routed to
   388 ps at SS. The flow now splits every net of the `scan_en` tree to at
@@ -107,26 +156,25 @@ the recorded sign-off run.
 
 ## Open items
 
-- Port skew against the plan: the last flop of scan chain 1 (driving
-  `scan_out[1]`) arrives 30.0 ps after the tree's mean at TT and 32.3 ps at
-  FF, over the 30 ps that the plan sets for port registers (sign-off's limit
-  of 50 ps passes). The functional ports' registers lie within 16.1 ps. The
-  chain ends follow the clock leaves, so the fix is a chain order that ends
-  each chain on a leaf near the mean; it was not tried.
-- Hold on the `axil_rst_n` port path is +5.86 ps at FF, under 6 ps. The
-  plan's 6 ps margin allows for flat timing of paths inside the block, and
-  its text now says so, since the chip times a port path from its own
-  driver. Paths between registers keep +7.5 ps.
-- The macros are now clocked about 15 ps later than in run `closing`, and
-  their inputs need 863 hold buffers against 699.
-- The ECO stage repairs setup by Vt swaps alone. Its detailed route of
-  changed nets failed at the clock port pin (DRT-0206) and the resizer cannot
-  buffer on the routed database (RSZ-0074), so a miss that needs a buffer
-  goes back to the flow.
-- Weaknesses listed in the verification plan: the `(reload & hit)` term of
-  the weight registers looks unreachable, the same-word merge of a sweep
-  write and a stream read is not reached from the ports, and the held-sweep
-  figure of 2,282 cycles is this design's own.
+- Sign-off of release 1.1: run `sixth_pass` fails equivalence (and the
+  RTL match) on two registers and the clock slew on one, all placed by
+  `port_clocks.tcl`; the fixes are committed and the corrected ECO is to be
+  signed off, then the release run made.
+- R1, port skew: 33.9 ps in run `sixth_pass`, over the plan's 30 ps
+  (sign-off's 50 ps passes). The tree of this run put some leaves 31 to
+  39 ps after the mean, and the fix that hung chain ends on a branch broke
+  the clock slew, so chain ends now move only between leaves.
+- R5, hold buffers before input registers: 1,926 after the tree of run
+  `sixth_pass` against 1,884 in release 1.0. Moving input registers up a
+  level of the tree loaded the parents, and buffers of their own moved only
+  a few leaves; the ECO's SLVT leaf buffers help the worst port paths only.
+- Mutant 110 (`read_go` stuck at 1 in the sweep enable of one gradient
+  store) survives: it adds reads that no port shows and changes power only,
+  and the testbench is fixed (verification plan, Weaknesses).
+- The ECO stage repairs by Vt swaps and reroutes only nets whose clock pins
+  moved. Its route stops on untouched pins (DRT-1231) and needs a second
+  run from the database.
+- Weaknesses listed in the verification plan.
 
 ## Documents
 
@@ -160,11 +208,10 @@ objects that match nothing, macro legality, supply connections, and
 macro orientation, scan chains, the fanout of the `scan_en` tree, routing
 layers and the SLVT share), and
 `signoff run --early` on the placed database (SIGNOFF PARTIAL at best, since
-it leaves out the checks that need a routed layout). `.ci/run` calls it. On a
-clean clone at commit 6a93ffd with an empty HOME, `.ci/run` passed every
-step in 26 minutes on 8 threads, 22 of them in the flow through detailed
-placement. Later commits change only the README, `runs/` and `signoff/pending`,
-whose project rows the CI's sign-off checks do not read.
+it leaves out the checks that need a routed layout), after the store read
+check (`scripts/sram_read_check.sh`). `.ci/run` calls it. On a clean clone
+at commit 809d06d with an empty HOME, `.ci/run` passed every step in 1,401 s
+on 6 threads, 1,086 s of them in the flow through detailed placement.
 
 `make signoff` builds through the ECO stage and the hand-off views
 (`make handoff`, into `build/handoff`), and then runs the four-leg placement
@@ -172,7 +219,9 @@ check (`scripts/four_leg.sh`), the whole sign-off run, the scan shift
 simulation on the final netlist, the four-state reset simulation,
 `check_floorplan.tcl` on the final database, the path and clock reports
 (`scripts/routed_reports.sh`), the hold-buffer count
-(`scripts/hold_buffers.tcl`) and the IR analysis at the worst bump position
+(`scripts/hold_buffers.tcl`), the flat timing of four copies
+(`scripts/flat_four.sh`), the store read check and the IR analysis at the
+worst bump position
 (`scripts/ir_worst.sh`, on four threads beside the sign-off run), and fails
 if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from
 the same sign-off run. Sign-off refuses `--record` together with
@@ -181,7 +230,7 @@ signoff/rutland_jdc.toml --release` after the recorded figures are
 committed. Other targets: `make
 synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make
 global-route`, `make route`, `make final`, `make eco`, `make handoff`, `make
-four-leg`, `make ir-worst` and `make picture`. `TAPS` (default 2) and
+four-leg`, `make flat-four`, `make ir-worst` and `make picture`. `TAPS` (default 2) and
 `NUM_CORES` (default 8) can be set on the command line, and layouts repeat
 exactly only at the same `NUM_CORES`. The reference model writes the test
 cases with `python3 model/make_cases.py`.
