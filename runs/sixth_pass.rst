@@ -93,10 +93,19 @@ net in the synthesized netlist, to the nearest leaf of its own tree (commit
 folder at commit 5fe8c5e (the stage stamps of a copy in another folder do not
 match); its sign-off had not finished when this record was written.
 
-Every other check passed, and so did every project script of ``make
-signoff``: handoff, four_leg, flat_four, scan_shift, reset_xcheck,
-sram_read_check, check_floorplan, report_loops, report_clocks, hold_buffers
-and ir_worst.
+Every other check of the sign-off run passed. Of the project scripts that
+``make signoff`` runs, ``report_clocks.tcl`` failed: the macro
+``weight_store[2]`` is clocked at 293.2 ps at SS, 12.9 ps before the
+earliest register (306.1 ps), and 10 ps before it at FF, outside the
+register range that the plan asks for. Its clock gate was hung one level
+above ``clkbuf_3_3_0_clk_regs``, a branch buffer that ``clock.tcl`` took
+for a leaf because a spare flop (``spare_12_sdfh_1``) sat on its net. The
+other five macros lie 18 to 28 ps after the earliest register. handoff,
+four_leg, flat_four, scan_shift, reset_xcheck, sram_read_check,
+check_floorplan, report_loops, hold_buffers and ir_worst passed.
+``clock.tcl`` now takes no spare flop into account when it finds the
+leaves (commit after this record); the ECO of commit 5fe8c5e leaves the
+spare where it is, so it does not clear this miss.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +169,10 @@ without the 24 mW stated for the macros)::
 The flat run of the four copies (``flat_four.sh``) read every path inside a
 copy and at its ports as the block alone, within 0.6 ps; the hops hold
 +55.5 ps at FF and +390.7 ps of setup at SS.
+
+Hold buffers in the final layout (``hold_buffers.tcl``): input ports 1,940,
+SRAM 812, functional 484, scan 323, mixed 279, 3,838 in all (4,238 in
+release 1.0).
 
 Not done in this run: the release run, and the sign-off of the corrected
 ECO.

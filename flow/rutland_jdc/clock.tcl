@@ -69,9 +69,12 @@ proc clock_root {net} {
 # macro's pin hung straight on a leaf slowed that leaf, and three macros on
 # one leaf were clocked 250 ps after the registers. The gate takes the place
 # of the BUFx4 that drove each macro's pin before the stores were gated.
+# Spare flops are left out, since the builder may hang one on a branch, and
+# a gate hung above that branch clocked its macro 13 ps before the earliest
+# register (run sixth_pass).
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]

@@ -30,8 +30,12 @@ that sits on a branch net or on another tree than its synthesized clock
 to a leaf of its own tree and routes those nets again (commit 5fe8c5e). The
 corrected ECO on the `sixth_pass` database had not finished its sign-off
 when this was written, and no release run of 1.1 was made. Every other
-check of the run passed, with power 45.18 mW against the 46.0 mW goal, and
-every project script passed.
+check of the run passed, with power 45.18 mW against the 46.0 mW goal. Of
+the project's scripts, `report_clocks.tcl` failed: the clock gate of one
+weight macro was hung above a branch that a spare flop made look like a
+leaf, and the macro is clocked 12.9 ps before the earliest register at SS,
+outside the plan's range; `clock.tcl` now leaves spare flops out when it
+finds the leaves, which needs a new clock tree.
 
 ## Targets and results
 
@@ -160,6 +164,9 @@ the recorded sign-off run.
   RTL match) on two registers and the clock slew on one, all placed by
   `port_clocks.tcl`; the fixes are committed and the corrected ECO is to be
   signed off, then the release run made.
+- Macro clock point: in run `sixth_pass` the macro `weight_store[2]` is
+  clocked 12.9 ps before the earliest register at SS (`report_clocks.tcl`
+  fails); fixed in `clock.tcl` for the next clock tree.
 - R1, port skew: 33.9 ps in run `sixth_pass`, over the plan's 30 ps
   (sign-off's 50 ps passes). The tree of this run put some leaves 31 to
   39 ps after the mean, and the fix that hung chain ends on a branch broke
