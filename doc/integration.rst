@@ -401,6 +401,12 @@ pins of the weight macros near the bottom of the core. The M8 straps stand at
 10.8 um, half the pitch of M7 and M9, because with M8 at 21.6 um the worst
 position dropped 3.58% on VSS (run ``closing``).
 
+Release 1.1 (run ``sixth_pass``, not yet signed off) takes 45.18 mW on the
+bench workload at TT, against 60.59 mW in release 1.0, because each store
+macro is clocked only in the cycles that access it. Its static drop at the
+committed bumps is 1.19%, and ``ir_worst.sh`` passed at the worst grid
+position.
+
 Verification
 ------------
 

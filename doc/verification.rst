@@ -374,6 +374,15 @@ design,bench,coverage,mutants`` at commit 825e80d (run ``mutants_held``).
      - 30 of 30 caught, and 20 of 20 in control logic (one more proved
        equivalent)
 
+On the RTL of release 1.1, with the store clock gates (``signoff run --only
+lock,design,bench,coverage,mutants`` at commit 92eaf52), the twelve runs pass,
+coverage stays at 100% of lines and branches, and 30 of 30 mutants and 19 of
+20 in control logic are caught (mutant 110, see Weaknesses). In run
+``sixth_pass`` (release 1.1, sign-off at commit c4596aa) the twelve runs
+passed on the synthesized and final netlists, the scan shift simulation
+passed on all 24 chains, the four-state reset simulation and
+``sram_read_check.sh`` passed, and ``.ci/run`` passed at commit 809d06d.
+
 In run ``fifth_pass`` (sign-off at commit 4bef3a3) the twelve runs also
 passed on the synthesized and the final netlists, each from three random starts and from
 all ones, the scan shift simulation passed on all 24 chains of the final
