@@ -58,7 +58,7 @@ an untouched flop (DRT-1231, no access point). A second route in the same
 session climbed to 7,902 violations in its first pass and was stopped. The
 net of that pin is now kept in ``eco_route_nets.txt`` and the next run
 starts from the database again with its wire taken off too; that route took
-39 minutes and ended with no violation::
+about 45 minutes and ended with no violation::
 
     leaf registers: u_core.u_sequencer.clear_address\[6\]$_SDFFE_PP0P_ from clknet_2_3_0_u_core.u_sequencer.gated_clk to clknet_leaf_42_u_core.u_sequencer.gated_clk, 3.8 um away
     eco_route: 3 nets routed again, 0 violations
