@@ -87,3 +87,24 @@ Global routing ended with no overflow in 974 s. Its repair left +3.8 ps of
 setup, on the ``scan_en`` input to the register file's clock gate, which the
 flow times at the functional clock and sign-off only in shift mode, and
 added 144 hold buffers.
+
+Routed trial and its sign-off
+-----------------------------
+
+The trial went on through detailed route (6,991 s on 6 threads beside the
+full run), final (397 s) and the ECO of commit 92eaf52 (494 s), and was
+then signed off with ``signoff run`` on its own output folder, without
+hand-off views::
+
+    SIGNOFF FAIL rutland_jdc (not signed off): 27 passed; failed: clocks, rebuilt, record
+    fail slew/func/TT: 81.665 ps (at most 60), u_core.u_sequencer.clear_address[6]$_SDFFE_PP0P_/CLK; 1 of 4933 pins over
+
+``rebuilt`` and ``record`` failed because the trial wrote no views and the
+record held release 1.0's figures. The clock slew miss is the register that
+the tree builder left on a branch net of the sequencer's gated tree; the
+full run had the same register there, which led to ``eco_route.tcl``. The
+trial's power was 44.96 mW (macros 1.66 mW from the view), setup +12.4 ps
+at SS and hold +1.69 ps at FF. Its ECO found no cell to slow on a scan
+input fed straight from a flop with less than 40 ps of setup, which led to
+the lower 20 ps bound and to reading the parasitics again after each round
+of swaps.

@@ -51,3 +51,5 @@ gating_trial,92eaf52,2,global route,,,,3.8,,,0,,"no overflow; 144 hold buffers; 
 sixth_pass,6d5c995,2,detailed route,,,,,,,0,0,"flow from an empty build folder, 8 threads, 2 h 20 min"
 sixth_pass,809d06d,2,ECO,,,,10.5,,3.5,,,"ECO view; 234 Vt swaps incl. 27 leaf buffers to SLVT; clear_address[6] moved to a leaf, 3 nets routed again"
 sixth_pass,c4596aa,2,sign-off,53576,6925,56.9,10.02,0,7.00,0,0,"SIGNOFF FAIL: equiv, rtl (2 chain ends on the ungated tree), clocks (64.0 ps slew at TT); power 45.18 mW"
+gating_trial,92eaf52,2,sign-off,,6866,,12.42,0,1.69,0,0,"SIGNOFF FAIL: clocks (81.7 ps slew at TT on clear_address[6], left on a branch net), rebuilt and record (no views); power 44.96 mW"
+sixth_pass_eco,5fe8c5e,2,ECO route,,,,,,,,,"corrected ECO by hand on a copy of the sixth_pass build; moved 4 registers to leaves; route still at about 200 violations in its second pass when stopped, not signed off"
