@@ -66,7 +66,7 @@ figures are not signed off.
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95% (mutant 110 survives, see Open items) |
 | Static IR drop | 3% per rail | 1.19% at the committed bumps |
 | Routing, DRC, LVS | no violation; no class of error beyond a stock block's | 0 router violations; DRC and LVS pass |
-| CI | `.ci/run` on a clean clone, empty HOME | passed at commit 809d06d on 6 threads in 1,401 s |
+| CI | `.ci/run` on a clean clone, empty HOME | passed at commit 3c8e833 on 8 threads in 1,730 s (29 min, 22 of them in the flow through detailed placement); at 809d06d on 6 threads in 1,401 s |
 
 ## Release 1.0
 
@@ -217,8 +217,10 @@ layers and the SLVT share), and
 `signoff run --early` on the placed database (SIGNOFF PARTIAL at best, since
 it leaves out the checks that need a routed layout), after the store read
 check (`scripts/sram_read_check.sh`). `.ci/run` calls it. On a clean clone
-at commit 809d06d with an empty HOME, `.ci/run` passed every step in 1,401 s
-on 6 threads, 1,086 s of them in the flow through detailed placement.
+at commit 3c8e833 with an empty HOME, `.ci/run` passed every step in 1,730 s
+on 8 threads (1,293 s in the flow through detailed placement), above the
+20-minute aim; at 809d06d it took 1,401 s on 6 threads. Later commits change
+only `runs/` and `signoff/pending`, whose project rows CI does not read.
 
 `make signoff` builds through the ECO stage and the hand-off views
 (`make handoff`, into `build/handoff`), and then runs the four-leg placement
