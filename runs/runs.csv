@@ -53,3 +53,5 @@ sixth_pass,809d06d,2,ECO,,,,10.5,,3.5,,,"ECO view; 234 Vt swaps incl. 27 leaf bu
 sixth_pass,c4596aa,2,sign-off,53576,6925,56.9,10.02,0,7.00,0,0,"SIGNOFF FAIL: equiv, rtl (2 chain ends on the ungated tree), clocks (64.0 ps slew at TT); power 45.18 mW"
 gating_trial,92eaf52,2,sign-off,,6866,,12.42,0,1.69,0,0,"SIGNOFF FAIL: clocks (81.7 ps slew at TT on clear_address[6], left on a branch net), rebuilt and record (no views); power 44.96 mW"
 sixth_pass_eco,5fe8c5e,2,ECO route,,,,,,,,,"corrected ECO by hand on a copy of the sixth_pass build; moved 4 registers to leaves; route still at about 200 violations in its second pass when stopped, not signed off"
+port_leaves_trial,b918a5b,2,clock tree,,,,,,,,,"sixth_pass placement; old port_clocks rule: 8 of 51 input leaves moved, latest port leaf 40.6 ps before it, chain 0's end 34.1 ps after the mean (SS estimate); 3747 hold buffers after the tree"
+port_leaves_trial,b53cac8,2,clock tree,,,,,,,,,"sixth_pass placement; grouped port leaves: 6 of 7 groups moved, latest port leaf 27.5 ps from the mean (SS estimate), 27 input leaves after it; 3622 hold buffers after the tree"
