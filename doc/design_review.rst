@@ -312,17 +312,20 @@ signed off. Each finding below was carried into release 1.1.
        after the ``clk`` mean at FF, over the plan's 30 ps for port
        registers.
      - low
-     - After the tree, late leaves of port registers (the chains' last
-       flops among them) move in groups to a buffer of their own from one
-       or two levels higher up, and a chain's last flop still more than
-       15 ps from the mean moves to a nearer leaf of its own tree within
-       20 um (``flow/lib/port_clocks.tcl``). The first form of the script
-       (run ``sixth_pass``) left chain 0's end 33.9 ps after the mean and
-       moved two gated chain ends to the ungated tree; the grouped form
-       brought the latest port leaf from 40.6 to 27.5 ps at SS on the
-       ``sixth_pass`` placement (trial ``port_leaves_trial``).
-     - trial ``port_leaves_trial``; the release run (sign-off clocks,
-       ``port_skew_ns``)
+     - After the tree, the last flop of a chain that lies more than 15 ps
+       from the mean moves to a nearer leaf of its own tree within 20 um
+       (``flow/lib/port_clocks.tcl``); the first form of the script (run
+       ``sixth_pass``) moved two gated chain ends to the ungated tree and is
+       corrected. Chain 0 ends on the sample bus's south leaves, which the
+       tree puts about 34 ps after the mean with no nearer leaf within
+       20 um. Buffers of their own for groups of late port leaves brought
+       the latest to 27.5 ps in the placement estimate (trial
+       ``port_leaves_trial``), but in run ``ninth_pass`` their long routed
+       clock wires left 159 paths under the hold target with no cell to slow
+       (worst -9.7 ps at FF in the ECO's view), and that form was taken
+       back. The item stays open.
+     - trial ``port_leaves_trial``, runs ``ninth_pass`` and
+       ``eighth_pass`` (sign-off clocks, ``port_skew_ns``)
    * - R2
      - The plan's 6 ps hold margin had been read at release 1.0 to leave out
        port paths, and the ``axil_rst_n`` port path held +5.86 ps at FF.
@@ -353,15 +356,15 @@ signed off. Each finding below was carried into release 1.1.
        registers 30 ps either side of the mean and the input paths have 470
        to 570 ps of setup room.
      - low
-     - After the tree, the late leaves of input registers under one parent
-       get a buffer of their own from one or two levels higher up, where
-       that brings them at least 5 ps earlier and within 27 ps either side
-       of the mean (``port_clocks.tcl``), and the ECO swaps a port
-       register's leaf buffer to SLVT where its hold needs it. The first
-       form of the script (one buffer a leaf) moved 8 of 51 leaves, and run
-       ``sixth_pass`` kept 1,940 buffers before input-port registers. The
-       grouped form moved 14 west input leaves from up to 23.9 ps after the
-       mean to 5.0 ps or more ahead of it, with 27 input leaves still after
-       the mean, most within 15 ps, and cut the tree's hold buffers from
-       3,747 to 3,622 (trial ``port_leaves_trial``).
-     - trial ``port_leaves_trial``; the release run (``hold_buffers.tcl``)
+     - After the tree, a leaf of mostly input registers gets a buffer of
+       its own from the level above its parent where that moves it at least
+       5 ps earlier, within 27 ps of the mean (``port_clocks.tcl``), and the
+       ECO swaps a port register's leaf buffer to SLVT where its hold needs
+       it. Tried all at once, such buffers loaded the net above and only 8
+       of 51 leaves stayed moved. Grouped buffers moved 14 west input
+       leaves ahead of the mean and cut the tree's hold buffers from 3,747
+       to 3,622 in the estimate (trial ``port_leaves_trial``), but failed
+       hold once routed (run ``ninth_pass``, see R1) and were taken back.
+       The item stays open.
+     - trial ``port_leaves_trial``, runs ``ninth_pass`` and
+       ``eighth_pass`` (``hold_buffers.tcl``)

@@ -149,18 +149,10 @@ Registers on port paths must arrive within 30 ps of the tree's mean. The
 input delays are given at the mean arrival, so an input register clocked
 after the mean needs hold buffers on its port path, while those paths have
 470 ps or more of setup to spare. After the tree, ``flow/lib/port_clocks.tcl``
-finds the leaves of port registers (registers that an input port reaches,
-or that reach an output port, through logic alone; the last flops of the
-scan chains are among them). A leaf of input registers that lies after the
-mean, or any other port leaf more than 15 ps after it, is late. The late
-leaves of one parent buffer get a ``BUFx12`` of their own, beside the
-buffer that drives the parent, from the net above the parent or, where
-that leaves them more than 15 ps late, from the net above that. Each group
-is tried with the earlier groups' choices in place and kept only if its
-leaves come to lie within 27 ps either side of the mean and at least 5 ps
-earlier than before, and no other port leaf moves beyond 30 ps from the
-mean. The last flop of a scan chain still more than 15 ps from the mean
-moves to a leaf of its own tree within 20 um that lies nearer the mean.
+gives a leaf that holds mostly input registers a buffer of its own from the
+level above its parent, where that moves the leaf at least 5 ps earlier and
+no more than 27 ps ahead of the mean, and moves the last flop of a scan
+chain that lies more than 15 ps from the mean to a nearer net.
 
 Hold is repaired to 10 ps of slack, counted after the 8 ps uncertainty,
 through the flow. The timing ECO on the routed block then swaps the Vt of

@@ -66,5 +66,11 @@ Each version ran the clock tree stage once from the same placement.
 
 The last version adds about five minutes to the clock tree stage (one
 parasitic estimate and timing update per group and source). Its global
-route was stopped unread, since run ``ninth_pass`` builds the whole block
-from an empty folder with it.
+route was stopped unread, since run ``ninth_pass`` built the whole block
+from an empty folder with it. There the group buffers' long clock wires,
+routed, came out slower than the estimate on M5: after the ECO's hold pass
+159 endpoints stayed under the 8 ps target, most of them ``dac_in``
+registers of the sample bus with no cell left to slow, worst -9.7 ps at FF
+in the ECO's view (run ``eighth_pass``, with the earlier rule: 2 endpoints,
+worst +0.3 ps). The grouped form was taken back, and ``port_clocks.tcl`` is
+again the one of commit b918a5b.

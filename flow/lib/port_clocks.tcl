@@ -8,14 +8,25 @@
 set port_block [ord::get_db_block]
 set port_units [expr {double([$port_block getDbUnitsPerMicron])}]
 
-# late rising arrival, in ps: the slow corner's, since it is the latest;
-# the search runs only as far as the pin
+# late rising arrival at the slow corner, in ps
 proc port_arrival {pin_name} {
-  set time [get_property [get_pins $pin_name] arrival_max_rise]
-  if {$time eq "" || ![string is double $time]} {
-    error "port clocks: no arrival at $pin_name"
+  set best ""
+  set pin [get_pins $pin_name]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\d+ slow \^max clk \^ \(clock prop\)} [$path tag]]} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$best eq "" || $time > $best} {
+        set best $time
+      }
+    }
   }
-  return $time
+  $paths finish
+  if {$best eq ""} {
+    error "port clocks: no propagated clk arrival at $pin_name"
+  }
+  return $best
 }
 
 proc port_driver {net} {
@@ -41,24 +52,12 @@ proc port_clock_leaf {inst} {
   return [[$inst findITerm CLK] getNet]
 }
 
-# a leaf of the clk tree itself, not one behind a clock gate, nor a branch
-# net, which drives buffers that drive something
+# a leaf of the clk tree itself, not one behind a clock gate
 proc port_is_clk_leaf {net} {
   global port_roots
   set driver [port_driver $net]
   if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
     return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    # the tree builder's dummy loads drive nothing
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
-        return 0
-      }
-    }
   }
   if {![dict exists $port_roots [$net getName]]} {
     dict set port_roots [$net getName] [clock_root $net]
@@ -109,251 +108,84 @@ foreach bterm [$port_block getBTerms] {
   }
 }
 
-# registers that drive an output port through logic alone, the last flops
-# of the scan chains among them
-set output_registers {}
-foreach bterm [$port_block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set frontier [list [$bterm getNet]]
-  set seen {}
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      set inst [port_driver $net]
-      if {$inst eq "" || [dict exists $seen [$inst getName]]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master]} {
-        if {[port_is_clk_leaf [port_clock_leaf $inst]]} {
-          dict set output_registers [$inst getName] [$bterm getName]
-        }
-        continue
-      }
-      if {[[$inst getMaster] getType] eq "BLOCK" || [string match ICG* $master]} {
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend next [$input getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-}
-
-# Leaves of port registers that the tree put late are taken off their
-# parent in groups. The late leaves of one parent get a BUFx12 of their own
-# from the net above the parent (a copy of the parent that drives only them)
-# or from the net above that (one level fewer), placed beside the buffer
-# that the source net drives. A buffer a leaf, as in run sixth_pass, loaded
-# the net above with up to 15 long wires, which made most of those leaves
-# later, not earlier, and a group buffer placed among its leaves made other
-# port leaves of the same branch up to 25 ps later.
-# A leaf of input registers is late after the mean, since their input delays
-# are given at the mean; any other port leaf after 15 ps. Each group takes
-# the source that brings its leaves nearest 8 ps ahead of the mean, within
-# 27 ps ahead and 15 ps after it, or stays.
-proc port_leaf_offset {leaf mean} {
-  foreach iterm [$leaf getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match SDF* [[$inst getMaster] getName]]} {
-      return [expr {[port_arrival [$inst getName]/CLK] - $mean}]
-    }
-  }
-  error "port clocks: no register on [$leaf getName]"
-}
-proc port_update {} {
-  estimate_parasitics -placement
-}
-
-set port_leaves {}
+# Each leaf that holds mostly input registers gets a buffer of its own
+# between its leaf buffer and the net above the leaf's parent, so that it
+# skips the parent, which drives a long net to many leaves (about 45 ps at
+# SS). A leaf whose registers then land more than 27 ps ahead of the mean,
+# or less than 5 ps earlier than before, is put back.
+set by_leaf {}
 dict for {name port} $port_registers {
-  dict set port_leaves [[port_clock_leaf [$port_block findInst $name]] getName] input
+  set inst [$port_block findInst $name]
+  dict lappend by_leaf [[port_clock_leaf $inst] getName] $inst
 }
-dict for {name port} $output_registers {
-  set leaf_name [[port_clock_leaf [$port_block findInst $name]] getName]
-  if {![dict exists $port_leaves $leaf_name]} {
-    dict set port_leaves $leaf_name output
-  }
-}
-set groups {}
-dict for {leaf_name kind} $port_leaves {
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set moved {}
+set index 0
+dict for {leaf_name registers} $by_leaf {
   set leaf [$port_block findNet $leaf_name]
-  set offset [port_leaf_offset $leaf $mean]
-  if {$offset <= ($kind eq "input" ? 0 : 15)} {
+  set sinks 0
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr sinks
+    }
+  }
+  if {2 * [llength $registers] < $sinks} {
     continue
   }
   set leaf_buffer [port_driver $leaf]
-  set parent [port_driver [[$leaf_buffer findITerm A] getNet]]
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set parent [port_driver $parent_net]
   if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
     continue
   }
-  dict lappend groups [$parent getName] [list $leaf_name $leaf_buffer $offset]
-}
-puts "port clocks: [dict size $port_registers] input and [dict size $output_registers] output registers on [dict size $port_leaves] leaves, [dict size $groups] groups of late leaves"
-
-set ::port_block $port_block
-set ::port_group_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set ::port_index 0
-# source 1: the net above the parent; 2: the net above the parent's parent
-proc port_group_apply {parent_name members level} {
-  set port_block $::port_block
-  set anchor [$port_block findInst $parent_name]
-  set source [[$anchor findITerm A] getNet]
-  if {$level == 2} {
-    set anchor [port_driver $source]
-    if {$anchor eq "" || ![regexp {^BUF} [[$anchor getMaster] getName]]} {
-      return ""
-    }
-    set source [[$anchor findITerm A] getNet]
-  }
-  set buffer [odb::dbInst_create $port_block $::port_group_master clkbuf_port_$::port_index]
-  set net [odb::dbNet_create $port_block clknet_port_$::port_index]
-  incr ::port_index
+  set before [port_arrival [[lindex $registers 0] getName]/CLK]
+  set buffer [odb::dbInst_create $port_block $port_master clkbuf_port_$index]
+  set net [odb::dbNet_create $port_block clknet_port_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
+  [$buffer findITerm A] connect [[$parent findITerm A] getNet]
   [$buffer findITerm Y] connect $net
-  foreach member $members {
-    set pin [[lindex $member 1] findITerm A]
-    $pin disconnect
-    $pin connect $net
-  }
-  # beside the buffer that the source net already reaches, so that the net
-  # high in the tree gains no long wire, and the new buffer drives the wire
-  # to the leaves
-  set box [$anchor getBBox]
+  set pin [$leaf_buffer findITerm A]
+  $pin disconnect
+  $pin connect $net
+  set box [$leaf_buffer getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  return [list $buffer $net]
+  dict set moved $index [list $leaf_name $leaf_buffer $parent_net $buffer $net $registers $before]
+  incr index
 }
-proc port_group_revert {parent_name members applied} {
-  set port_block $::port_block
-  lassign $applied buffer net
-  set parent_net [[[$port_block findInst $parent_name] findITerm A] getNet]
-  set parent_out [[[$port_block findInst $parent_name] findITerm Y] getNet]
-  foreach member $members {
-    set pin [[lindex $member 1] findITerm A]
-    $pin disconnect
-    $pin connect $parent_out
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-
-# The groups are tried one at a time, latest first, each with every earlier
-# choice in place, since each new buffer loads a net high in the tree: tried
-# all at once, the groups' choices made other port leaves up to 30 ps later.
-# The net above the parent takes about 35 ps off, the one above that about
-# 70; the second is tried where the first leaves the group more than 15 ps
-# late. A source is kept only if its leaves then lie within 27 ps either
-# side of the mean and at least 5 ps earlier than before, and no other port
-# leaf lies further from the mean than 30 ps, or 2 ps further than before
-# where it already did. The first source stands where the second fails.
-proc port_leaf_offsets {mean} {
-  set offsets {}
-  dict for {leaf_name kind} $::port_leaves {
-    dict set offsets $leaf_name [port_leaf_offset [$::port_block findNet $leaf_name] $mean]
-  }
-  return $offsets
-}
-set ::port_leaves $port_leaves
-set order {}
-dict for {parent_name members} $groups {
-  set high -inf
-  foreach member $members {
-    set high [expr {max($high, [lindex $member 2])}]
-  }
-  lappend order [list $parent_name $high]
-}
-set offsets [port_leaf_offsets $mean]
-set start_offsets $offsets
-foreach entry [lsort -real -decreasing -index 1 $order] {
-  lassign $entry parent_name before_high
-  set members [dict get $groups $parent_name]
-  set kept ""
-  set tried {}
-  set fallback ""
-  foreach level {1 2} {
-    set done [port_group_apply $parent_name $members $level]
-    if {$done eq ""} {
-      break
-    }
-    port_update
-    set trial_mean [port_mean]
-    set trial [port_leaf_offsets $trial_mean]
-    set low inf
-    set high -inf
-    foreach member $members {
-      set offset [dict get $trial [lindex $member 0]]
-      set low [expr {min($low, $offset)}]
-      set high [expr {max($high, $offset)}]
-    }
-    set harmed ""
-    dict for {leaf_name offset} $trial {
-      set old [dict get $offsets $leaf_name]
-      if {abs($offset) > max(30, abs($old) + 2)} {
-        set harmed [format "%s %.1f" $leaf_name $offset]
-      }
-    }
-    lappend tried [format "level %d %.1f to %.1f%s" $level $low $high [expr {$harmed eq "" ? "" : ", $harmed"}]]
-    set feasible [expr {$low >= -27 && $high <= 27 && $high <= $before_high - 5 && $harmed eq ""}]
-    if {$feasible && $high <= 15} {
-      set kept $level
-    } elseif {$feasible && $level == 1} {
-      # still late: the level above may do better, else this one stands
-      set fallback [list $level $low $high]
-    }
-    if {$kept ne ""} {
-      set mean $trial_mean
-      set offsets $trial
-      puts [format "port clocks: %d leaves of %s on %s from %d level(s) above, %.1f to %.1f ps from the mean, up to %.1f before (tried %s)" \
-        [llength $members] $parent_name [[lindex $done 0] getName] $level $low $high $before_high [join $tried "; "]]
-      break
-    }
-    port_group_revert $parent_name $members $done
-    # a group already early, or harming another, goes no higher
-    if {$low < -27 || $harmed ne ""} {
-      break
-    }
-  }
-  if {$kept eq "" && $fallback ne ""} {
-    lassign $fallback level low high
-    set done [port_group_apply $parent_name $members $level]
-    port_update
-    set mean [port_mean]
-    set offsets [port_leaf_offsets $mean]
-    set kept $level
-    puts [format "port clocks: %d leaves of %s on %s from %d level(s) above, %.1f to %.1f ps from the mean, up to %.1f before (tried %s)" \
-      [llength $members] $parent_name [[lindex $done 0] getName] $level $low $high $before_high [join $tried "; "]]
-  }
-  if {$kept eq ""} {
-    puts [format "port clocks: %d leaves of %s stay, up to %.1f ps after the mean (tried %s)" [llength $members] $parent_name $before_high [join $tried "; "]]
-  }
-}
-port_update
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+set mean_before $mean
 set mean [port_mean]
 
-# what the port leaves came to
-set worst_leaf ""
-set worst 0
-set late_inputs 0
-dict for {leaf_name kind} $port_leaves {
-  set offset [port_leaf_offset [$port_block findNet $leaf_name] $mean]
-  puts [format "port clocks: %s (%s) %.1f ps from the mean, %.1f before" $leaf_name $kind $offset [dict get $start_offsets $leaf_name]]
-  if {$kind eq "input" && $offset > 0} {
-    incr late_inputs
+set kept 0
+set count 0
+dict for {index entry} $moved {
+  lassign $entry leaf_name leaf_buffer parent_net buffer net registers before
+  set early inf
+  set late -inf
+  foreach register $registers {
+    set time [expr {[port_arrival [$register getName]/CLK] - $mean}]
+    set early [expr {min($early, $time)}]
+    set late [expr {max($late, $time)}]
   }
-  if {abs($offset) > abs($worst)} {
-    set worst $offset
-    set worst_leaf $leaf_name
+  if {$early < -27 || $late > $before - $mean_before - 5} {
+    set pin [$leaf_buffer findITerm A]
+    $pin disconnect
+    $pin connect $parent_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts [format "port clocks: %s put back, its %d registers %.1f to %.1f ps from the mean, %.1f before" $leaf_name [llength $registers] $early $late [expr {$before - $mean_before}]]
+    continue
   }
+  incr kept
+  incr count [llength $registers]
+  puts [format "port clocks: %s on clkbuf_port_%d, its %d registers %.1f to %.1f ps from the mean, %.1f before" $leaf_name $index [llength $registers] $early $late [expr {$before - $mean_before}]]
 }
-puts [format "port clocks: clk mean %.1f ps; port leaves at most %.1f ps from it (%s); %d leaves of input registers after it" $mean $worst $worst_leaf $late_inputs]
+puts "port clocks: [dict size $port_registers] input registers, $count on $kept leaves moved ahead"
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+set mean [port_mean]
 
 # Chains end on whatever leaf the stitching reached last. A last flop more
 # than 15 ps from the mean moves to the leaf nearest the mean among those
