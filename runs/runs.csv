@@ -55,3 +55,4 @@ gating_trial,92eaf52,2,sign-off,,6866,,12.42,0,1.69,0,0,"SIGNOFF FAIL: clocks (8
 sixth_pass_eco,5fe8c5e,2,ECO route,,,,,,,,,"corrected ECO by hand on a copy of the sixth_pass build; moved 4 registers to leaves; route still at about 200 violations in its second pass when stopped, not signed off"
 port_leaves_trial,b918a5b,2,clock tree,,,,,,,,,"sixth_pass placement; old port_clocks rule: 8 of 51 input leaves moved, latest port leaf 40.6 ps before it, chain 0's end 34.1 ps after the mean (SS estimate); 3747 hold buffers after the tree"
 port_leaves_trial,b53cac8,2,clock tree,,,,,,,,,"sixth_pass placement; grouped port leaves: 6 of 7 groups moved, latest port leaf 27.5 ps from the mean (SS estimate), 27 input leaves after it; 3622 hold buffers after the tree"
+ninth_pass,b53cac8,2,ECO,,,,13.07,,-9.72,0,0,"grouped port leaves; ECO view after the hold pass: 159 endpoints under 8 ps (dac_in registers on group-buffer leaves), stopped, not signed off; grouped form taken back"
