@@ -1,16 +1,16 @@
 name,figure,value
 rutland_jdc,bench_bins_per_cycle,1
 rutland_jdc,bench_latency_cycles,12
-rutland_jdc,cell_area_um2,6877.77
+rutland_jdc,cell_area_um2,6917.09
 rutland_jdc,core_area_um2,27227
 rutland_jdc,die_area_um2,28683.6
 rutland_jdc,excepted_endpoints,0
 rutland_jdc,exceptions,2
-rutland_jdc,hold_slack_ns,0.005864
+rutland_jdc,hold_slack_ns,0.006898
 rutland_jdc,latency_spread_cycles,0
 rutland_jdc,period_ns,1
-rutland_jdc,power_mw,60.5885
-rutland_jdc,setup_slack_ns,0.01075
-rutland_jdc,synth_cells,48951
-rutland_jdc,timed_endpoints,22192
-rutland_jdc,wire_length_um,449804
+rutland_jdc,power_mw,45.1412
+rutland_jdc,setup_slack_ns,0.010264
+rutland_jdc,synth_cells,48957
+rutland_jdc,timed_endpoints,22204
+rutland_jdc,wire_length_um,446696
