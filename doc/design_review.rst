@@ -269,7 +269,8 @@ the three items below.
      - high
      - The store gates are ``ICGx3`` in the layout (``clock.tcl``), within
        2 ps of the ``BUFx4`` at both corners with a 102 ps slew.
-     - run ``gating_trial`` (clock tree), run ``sixth_pass``
+     - run ``gating_trial`` (clock tree), runs ``sixth_pass`` and
+       ``eighth_pass``
    * - G2
      - The plan still said that a ``BUFx4`` drives each macro and that every
        clock gate's enable contains its domain's reset, while the store
@@ -323,7 +324,8 @@ signed off. Each finding below was carried into release 1.1.
        ``port_leaves_trial``), but in run ``ninth_pass`` their long routed
        clock wires left 159 paths under the hold target with no cell to slow
        (worst -9.7 ps at FF in the ECO's view), and that form was taken
-       back. The item stays open.
+       back. Run ``eighth_pass`` reads 33.7 ps of port skew at sign-off
+       (whose 50 ps limit passes), so the item stays open.
      - trial ``port_leaves_trial``, runs ``ninth_pass`` and
        ``eighth_pass`` (sign-off clocks, ``port_skew_ns``)
    * - R2
@@ -331,8 +333,9 @@ signed off. Each finding below was carried into release 1.1.
        port paths, and the ``axil_rst_n`` port path held +5.86 ps at FF.
      - medium
      - The timing ECO slows cells by Vt swaps on every path, ports included,
-       that holds less than 8 ps at FF on its own parasitics.
-     - run ``sixth_pass`` (ECO log, sign-off slack)
+       that holds less than 8 ps at FF on its own parasitics. Run
+       ``eighth_pass`` holds +6.90 ps at sign-off on every path.
+     - runs ``sixth_pass`` and ``eighth_pass`` (ECO log, sign-off slack)
    * - R3
      - The plan said that flat timing of the four copies reads a block's
        own hold 4 to 6 ps worse than the block alone, and no run supported
@@ -341,7 +344,7 @@ signed off. Each finding below was carried into release 1.1.
      - ``scripts/flat_four.sh`` times the four copies flat at SS and FF.
        Every path inside a copy and at its ports reads within 0.02 ps of
        the block alone, and the plan and integration notes give its figures.
-     - ``make signoff``, run ``sixth_pass``
+     - ``make signoff``, runs ``sixth_pass`` and ``eighth_pass``
    * - R4
      - The block had no spare cells, so any fix after release needed a full
        re-implementation.
@@ -349,7 +352,7 @@ signed off. Each finding below was carried into release 1.1.
      - 480 spare cells in 40 clusters after global placement
        (``flow/lib/spares.tcl``), listed in the integration notes and held
        by ``check_floorplan.tcl``.
-     - ``check_floorplan.tcl``, run ``sixth_pass``
+     - ``check_floorplan.tcl``, runs ``sixth_pass`` and ``eighth_pass``
    * - R5
      - 1,938 hold buffers stood before input-port registers, which the
        integration notes called unavoidable, while the plan allows port
@@ -365,6 +368,7 @@ signed off. Each finding below was carried into release 1.1.
        leaves ahead of the mean and cut the tree's hold buffers from 3,747
        to 3,622 in the estimate (trial ``port_leaves_trial``), but failed
        hold once routed (run ``ninth_pass``, see R1) and were taken back.
-       The item stays open.
+       Run ``eighth_pass`` keeps 1,980 buffers before input-port registers,
+       so the item stays open.
      - trial ``port_leaves_trial``, runs ``ninth_pass`` and
        ``eighth_pass`` (``hold_buffers.tcl``)

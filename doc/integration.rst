@@ -188,9 +188,10 @@ Port budgets
      - 4000 ps each way
 
 Input hold at the ports is counted with a minimum delay of 0 at the mean
-clock arrival. The hold buffers that this needs are inside the block (1,938
-of them in front of port registers), so an input that arrives at or after
-the mean clock edge needs none at the chip.
+clock arrival. The hold buffers that this needs are inside the block (1,980
+of them in front of port registers in release 1.1, 1,938 in release 1.0),
+so an input that arrives at or after the mean clock edge needs none at the
+chip.
 
 Scan
 ----
@@ -272,7 +273,8 @@ keeps at least 6 ps at sign-off, counted after the 8 ps hold uncertainty.
 final netlist and the sign-off parasitics, with 20 ps of clock skew between
 neighbouring copies. Every path inside a copy and at its ports reads within
 0.6 ps of the block alone, so flat timing takes nothing from the margin.
-In run ``sixth_pass`` (release 1.1, not yet signed off):
+In run ``eighth_pass`` (release 1.1, ``make signoff`` at commit 6d6d572),
+flat, with the block-alone figures equal within 0.02 ps:
 
 .. list-table::
    :header-rows: 1
@@ -283,20 +285,20 @@ In run ``sixth_pass`` (release 1.1, not yet signed off):
      - Setup at FF
      - Hold at FF
    * - between registers of a copy
-     - +10.0 ps
-     - +18.1 ps
-     - +369.9 ps
-     - +8.1 ps
+     - +10.3 ps
+     - +19.4 ps
+     - +385.4 ps
+     - +7.9 ps
    * - from and to the ports of a copy
-     - +70.9 ps
-     - +18.0 ps
-     - +254.1 ps
-     - +7.0 ps
+     - +69.8 ps
+     - +17.7 ps
+     - +269.0 ps
+     - +6.8 ps
    * - sample-bus hops, worst of three
-     - +390.7 ps
-     - +165.1 ps
-     - +641.6 ps
-     - +55.5 ps
+     - +435.8 ps
+     - +158.7 ps
+     - +659.1 ps
+     - +56.0 ps
 
 The hops are timed between registers with 5% OCV on both copies' trees, so
 they read less than the Liberty check of the four-leg script, which carries
@@ -329,7 +331,15 @@ by the class of the endpoint that each one serves
 
 The input ports' share follows from their minimum delay of 0 at the mean
 clock arrival against registers clocked up to 30 ps after it, with 5% OCV and
-8 ps of uncertainty, and cannot be designed out within the port skew.
+8 ps of uncertainty.
+
+Release 1.1 (run ``eighth_pass``, ``make signoff`` at commit 6d6d572): the
+worst hold slack of all paths is +6.90 ps at sign-off, port paths included.
+The final layout carries 3,877 hold buffers (7.2% of its cells without fill
+and taps): input ports' registers 1,980, SRAM inputs 815, functional
+register inputs 479, scan inputs 329, mixed 274. Clocking the input
+registers' leaves ahead of the mean (design review, item R5) did not lower
+the input ports' share once routed, so it stays as in release 1.0.
 
 Single-cycle loops
 ------------------
@@ -401,11 +411,11 @@ pins of the weight macros near the bottom of the core. The M8 straps stand at
 10.8 um, half the pitch of M7 and M9, because with M8 at 21.6 um the worst
 position dropped 3.58% on VSS (run ``closing``).
 
-Release 1.1 (run ``sixth_pass``, not yet signed off) takes 45.18 mW on the
-bench workload at TT, against 60.59 mW in release 1.0, because each store
-macro is clocked only in the cycles that access it. Its static drop at the
-committed bumps is 1.19%, and ``ir_worst.sh`` passed at the worst grid
-position.
+Release 1.1 (run ``eighth_pass``) takes 45.14 mW on the bench workload at
+TT, against 60.59 mW in release 1.0, because each store macro is clocked
+only in the cycles that access it. Its static drop at the committed bumps
+is 1.27% (VSS) and 1.06% (VDD), and at the worst position of one bump grid
+over the four copies 1.53% (VSS) and 1.39% (VDD) (``ir_worst.sh``).
 
 Verification
 ------------

@@ -378,10 +378,12 @@ On the RTL of release 1.1, with the store clock gates (``signoff run --only
 lock,design,bench,coverage,mutants`` at commit 92eaf52), the twelve runs pass,
 coverage stays at 100% of lines and branches, and 30 of 30 mutants and 19 of
 20 in control logic are caught (mutant 110, see Weaknesses). In run
-``sixth_pass`` (release 1.1, sign-off at commit c4596aa) the twelve runs
-passed on the synthesized and final netlists, the scan shift simulation
-passed on all 24 chains, the four-state reset simulation and
-``sram_read_check.sh`` passed, and ``.ci/run`` passed at commit 809d06d.
+``eighth_pass`` (release 1.1, ``make signoff`` at commit 6d6d572) the twelve
+runs passed on the synthesized and final netlists (gatesim 24 of 24), the
+scan shift simulation passed on all 24 chains, the four-state reset
+simulation and ``sram_read_check.sh`` passed, and coverage and mutants gave
+the same figures. ``.ci/run`` passed on a clean clone of commit dc44c60
+with an empty HOME and 4 threads.
 
 In run ``fifth_pass`` (sign-off at commit 4bef3a3) the twelve runs also
 passed on the synthesized and the final netlists, each from three random starts and from

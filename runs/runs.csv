@@ -56,3 +56,5 @@ sixth_pass_eco,5fe8c5e,2,ECO route,,,,,,,,,"corrected ECO by hand on a copy of t
 port_leaves_trial,b918a5b,2,clock tree,,,,,,,,,"sixth_pass placement; old port_clocks rule: 8 of 51 input leaves moved, latest port leaf 40.6 ps before it, chain 0's end 34.1 ps after the mean (SS estimate); 3747 hold buffers after the tree"
 port_leaves_trial,b53cac8,2,clock tree,,,,,,,,,"sixth_pass placement; grouped port leaves: 6 of 7 groups moved, latest port leaf 27.5 ps from the mean (SS estimate), 27 input leaves after it; 3622 hold buffers after the tree"
 ninth_pass,b53cac8,2,ECO,,,,13.07,,-9.72,0,0,"grouped port leaves; ECO view after the hold pass: 159 endpoints under 8 ps (dac_in registers on group-buffer leaves), stopped, not signed off; grouped form taken back"
+eighth_pass,b918a5b,2,ECO,,,,11.07,,0.28,,,"ECO view; 88 Vt swaps incl. 10 leaf buffers to SLVT; clear_address[6] moved to a leaf, 3 nets routed again (second route, after DRT-1231)"
+eighth_pass,6d6d572,2,sign-off,53555,6917,56.8,10.26,0,6.90,0,0,"SIGNOFF PASS, 29 passed, every project step passed; power 45.14 mW; port skew 33.7 ps; 3877 hold buffers (input ports 1980)"

@@ -1,0 +1,121 @@
+Eighth pass
+===========
+
+Run ``eighth_pass`` builds release 1.1 from an empty build folder with the
+corrected clock scripts: the store clock gates hung on the register tree
+with spare flops left out of the leaf search, chain ends moved only between
+leaves of their own tree, and the ECO's leaf check. The flow ran on a clone
+of commit b918a5b with 8 threads (``make handoff NUM_CORES=8``) in 3 hours
+59 minutes, beside run ``ninth_pass`` on 7 threads: synthesis 307 s,
+floorplan 161 s, global placement 352 s, placement 279 s, clock tree 360 s,
+global route 955 s, detailed route 5,977 s, final 484 s, ECO 5,352 s, then
+the views. The views went into commit 6d6d572, and ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` ran in the same clone at that commit,
+which changes none of the flow's inputs (every stage reported its inputs
+unchanged), in 2,227 s. The recorded figures went into commit 6e3e0b7, and
+``signoff run signoff/rutland_jdc.toml --release`` ran on the same database
+at that commit.
+
+Flow
+----
+
+Global placement put 480 spare cells in 40 clusters. The clock tree hung
+each store's clock gate on the net above the nearest register leaf (2.2 to
+30.9 um from the leaf buffer). ``port_clocks.tcl`` gave 8 leaves of input
+registers (56 registers) a buffer of their own and moved the last flops of
+chains 2, 20 and 21 to nearer leaves; chain 0's end stayed 34.1 ps after
+the mean, no leaf within 20 um being nearer, and the gated chain ends of
+chains 1, 6, 7, 8 and 10 stayed on their own trees. The repair after the
+tree added 3,747 hold buffers, global route's repair 130 more; global route
+ended with no overflow and detailed route with no violation.
+
+ECO
+---
+
+The ECO's view of the routed block read -21.45 ps of setup and -2.27 ps of
+hold at FF. Vt swaps brought setup to +11.07 ps; the hold pass slowed 79
+cells in three rounds and swapped 10 leaf buffers of port registers to
+SLVT, and 88 cells ended with another Vt::
+
+    eco: hold round 0, 72 endpoints under 8.0 ps, 72 cells slowed
+    eco: hold round 1, 10 endpoints under 8.0 ps, 6 cells slowed
+    eco: hold round 2, 3 endpoints under 8.0 ps, 1 cells slowed
+    eco: hold round 3, 2 endpoints under 8.0 ps, 0 cells slowed
+
+The two endpoints left are the first flops of two scan chains, fed from
+``scan_in`` through RVT hold buffers, with +0.28 ps in this view, which
+leaves the scan enable free; sign-off, with each mode's own constraints,
+reads +6.90 ps or better on every path. The sequencer's ``clear_address[6]`` sat
+on a branch net of its gated tree again and moved 3.8 um to a leaf. The
+first route stopped on a pin of an untouched net (DRT-1231) after 23
+minutes; the second, with that net's wire taken off too, ended with no
+violation after 49 minutes::
+
+    eco_route: 3 nets routed again, 0 violations
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit 6d6d572::
+
+    SIGNOFF PASS rutland_jdc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: every step passed
+
+Figures from that run: power 45.141 mW (goal 46.0), setup +10.26 ps at SS,
+hold +6.90 ps, 22,204 timed endpoints, 48,957 synthesized and 53,555 placed
+cells, cell area 6,917 um2, wire 446,696 um, static drop 1.27% on VSS and
+1.06% on VDD at the committed bumps, clock latency 313 ps, clock skew
+72.9 ps, port skew 33.7 ps (sign-off's 50 ps passes, the plan's 30 ps does
+not), clock slew 43.6 ps at TT, gatesim 24 of 24, coverage and mutants
+passed with mutant 110 surviving.
+
+Project steps in the same run:
+
+* ``report_clocks.tcl``: PASS. ``clk`` registers 297.8 to 376.6 ps at SS
+  (mean 334.6), macros 324.0 to 331.6 ps; at FF 181.0 to 240.5 ps, macros
+  190.5 to 196.0 ps.
+* ``report_loops.tcl``: PASS. Accumulators +196.2 ps or more, bypass update
+  data +51.7 ps, select +51.4 ps, sweep capture +181.6 ps, sweep write data
+  +13.9 ps.
+* ``check_floorplan.tcl`` on the final database: PASS. Utilization 56.8%,
+  SLVT 12.4% (7,203 of 57,928 cells), 480 spares (0.91%).
+* ``hold_buffers.tcl``: 3,877 (7.2%): input ports 1,980, SRAM 815,
+  functional 479, scan 329, mixed 274.
+* ``flat_four.sh``: flat equals alone within 0.02 ps inside a copy and at
+  its ports; worst flat hold +6.78 ps at FF (a port path), hops +435.8 ps
+  setup at SS and +56.0 ps hold at FF.
+* ``four_leg.sh``, ``scan_shift.sh`` (24 chains), ``reset_xcheck.sh``,
+  ``sram_read_check.sh`` and ``handoff.sh``: PASS.
+* ``ir_worst.sh``: 1.53% on VSS and 1.39% on VDD at the worst position.
+
+Power by class (``scripts/power_breakdown.py`` on ``power/instances.tsv``
+of the sign-off run), in mW at TT, with 24.0 mW stated for the macros on
+top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (``power_1_0``)
+     - This run
+   * - logic
+     - 9.76
+     - 9.64
+   * - flops
+     - 5.39
+     - 5.39
+   * - clock tree
+     - 3.72
+     - 3.78
+   * - macros, from the view
+     - 17.02
+     - 1.66
+   * - hold buffers
+     - 0.67
+     - 0.61
+   * - spare cells and clock gates
+     - 0.02
+     - 0.08
+   * - total with the stated 24.0
+     - 60.59
+     - 45.14
