@@ -119,3 +119,13 @@ top:
    * - total with the stated 24.0
      - 60.59
      - 45.14
+
+The store clock gates alone met the goal, so the logic's items were read
+from this breakdown and not tried in a run: the hold buffers take 0.61 mW
+and leakage 0.88 mW in all, which bounds what fewer hold buffers or a Vt
+recovery could save to well under 1 mW; the clock tree's 3.78 mW is mostly
+745 ``BUFx8`` leaves (3.01 mW), whose downsizing would trade clock slew,
+skew and the port skew of review item R1 for at most about 1 mW; the 24
+clock gates take 0.03 mW and the flops 5.39 mW, which a finer gating of
+the datapath ranks could lower only in cycles without a valid bin; their
+share of the workload was not measured.

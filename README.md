@@ -6,67 +6,65 @@ downstream signal from the 12,288 bins of each OFDMA symbol, equalizes and
 slices every bin, and learns its cancelling weights with a sign-error LMS rule,
 one set for each group of 16 bins. It is a flat hard macro on ASAP7 at
 1.0 GHz with two taps per reference and six `fakeram_256x128` stores, each
-clocked only in the cycles that access it, placed four times on the chip. The 256-bit DAC sample bus of the four legs crosses it
-from north to south, so the copies stack and pass the bus straight on.
+clocked only in the cycles that access it, placed four times on the chip.
+The 256-bit DAC sample bus of the four legs crosses it from north to south,
+so the copies stack and pass the bus straight on.
 
-![Layout of run fifth_pass](doc/images/layout.png)
+![Layout of run eighth_pass](doc/images/layout.png)
 
-The picture shows the routed layout of run `fifth_pass` (release 1.0), made
-by `make picture` with fill cells hidden: the six store macros in one row on the
-south edge, mirrored about the centre channel of the update sequencer, the
-pin channels between the pairs, and the datapath in the band above them.
+The picture shows the routed layout of run `eighth_pass` (release 1.1),
+made by `make picture` with fill cells hidden: the six store macros in one
+row on the south edge, mirrored about the centre channel of the update
+sequencer, the pin channels between the pairs, and the datapath in the band
+above them.
 
-**Release 1.1, not yet signed off.** Release 1.1 lowers the workload's power from 60.6 to 45.2 mW and carries
-the findings of the release 1.0 review, and it is not yet signed off. Run
-`sixth_pass` built it from an empty build folder, and its recording
-sign-off run gave `SIGNOFF FAIL rutland_jdc: 26 passed; failed: equiv, rtl,
-clocks`. All three come from `flow/lib/port_clocks.tcl`, which moved the
-last flops of scan chains 6 and 7 (accumulator registers behind a clock
-gate) to a leaf of the ungated tree, so that their next states changed, and
-hung the last flop of chain 0 on the branch above its leaf, where it saw
-64.0 ps of clock slew at TT against 60 ps. `port_clocks.tcl` is corrected
-(commits 9c4158c and ef29505), and the ECO stage now moves every register
-that sits on a branch net or on another tree than its synthesized clock
-to a leaf of its own tree and routes those nets again (commit 5fe8c5e). The
-corrected ECO on the `sixth_pass` database had not finished its sign-off
-when this was written, and no release run of 1.1 was made. Every other
-check of the run passed, with power 45.18 mW against the 46.0 mW goal. Of
-the project's scripts, `report_clocks.tcl` failed: the clock gate of one
-weight macro was hung above a branch that a spare flop made look like a
-leaf, and the macro is clocked 12.9 ps before the earliest register at SS,
-outside the plan's range; `clock.tcl` now leaves spare flops out when it
-finds the leaves, which needs a new clock tree.
+**Release 1.1** lowers the workload's power from 60.6 to 45.1 mW (goal
+46.0 mW) with the outline, pins, function and every target of release 1.0
+kept, and carries the findings of the release 1.0 review. Run `eighth_pass`
+built it from an empty build folder on a clone of commit b918a5b with 8
+threads. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in that clone at
+commit 6d6d572 gave `SIGNOFF PASS rutland_jdc: 29 passed` with every
+project step passing, and the recorded figures are in commit 6e3e0b7, on
+which `signoff run signoff/rutland_jdc.toml --release` ran on the same
+database (see Release run below). Open: the plan's 30 ps port skew (33.7 ps
+measured) and the count of hold buffers before input registers (review items
+R1 and R5), and mutant 110 (see Open items).
 
 ## Targets and results
 
-Every figure is from run `sixth_pass` (`runs/sixth_pass.rst`) unless a row
-names another run: the flow from an empty build folder on a clone of commit
-6d5c995 with 8 threads, its ECO stage again at commit 809d06d, and `make
-signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in the same clone at commit
-c4596aa. That sign-off run failed three checks (see above), so these
-figures are not signed off.
+Every figure is from run `eighth_pass` (`runs/eighth_pass.rst`): the flow
+on a clone of commit b918a5b from an empty build folder, and `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record` in the same clone at commit 6d6d572,
+which changed none of the flow's inputs, unless a row names another run.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Power | at most 46.0 mW on the bench workload at TT (release 1.1 goal) | 45.18 mW: macros 25.66 (24.0 stated, 1.66 from the view), logic 10.16, flops 5.44, clock tree 3.93, leakage 0.88 |
-| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +10.02 ps setup at SS, met in both modes at SS, TT and FF |
-| Hold | SS and FF, 8 ps uncertainty; the plan keeps 6 ps on every path | +7.00 ps at FF (the `axil_rst_n` port path), +18.0 ps at SS |
-| Flat timing of four copies | plan | flat equals alone within 0.6 ps inside a copy and at its ports; hops +390.7 ps setup at SS, +55.5 ps hold at FF (`flat_four.sh`) |
-| Accumulator loops | single cycle at SS | +130.4 ps or more (`report_loops.tcl`; the 130.4 ps lane holds one of the two misplaced flops) |
-| Bypass into the next-group weight register | single cycle at SS | +54.9 ps on the update data, +40.3 ps on the select |
-| Sweep write data into the weight macros | single cycle at SS | +13.7 ps |
-| Clocks | a built tree, 60 ps clock slew at TT; port registers within 30 ps of the mean (plan), 50 ps (sign-off) | FAIL: 64.0 ps slew at TT on `stage_two[254]` (chain 0's end); latency 313 ps, skew 70.9 ps; port skew 33.9 ps |
-| Equivalence | final netlist equal to the synthesized one | FAIL: 2 of 4,939 registers (chain ends 6 and 7 on the ungated tree) |
-| Slew | 320 ps | pass |
+| Power | at most 46.0 mW on the bench workload at TT (release 1.1 goal) | 45.14 mW: macros 25.66 (24.0 stated, 1.66 from the view), logic 9.64, flops 5.39, clock tree 3.78, hold buffers 0.61, spares and clock gates 0.08 (leakage 0.88 within these) |
+| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +10.26 ps setup at SS, met in both modes at SS, TT and FF |
+| Hold | SS and FF, 8 ps uncertainty; the plan keeps 6 ps on every path | +6.90 ps, port paths included |
+| Flat timing of four copies | plan | flat equals alone within 0.02 ps inside a copy and at its ports; hops +435.8 ps setup at SS, +56.0 ps hold at FF (`flat_four.sh`) |
+| Accumulator loops | single cycle at SS | +196.2 ps or more (`report_loops.tcl`) |
+| Bypass into the next-group weight register | single cycle at SS | +51.7 ps on the update data, +51.4 ps on the select |
+| Sweep write data into the weight macros | single cycle at SS | +13.9 ps |
+| Clocks | a built tree, 60 ps clock slew at TT; port registers within 30 ps of the mean (plan), 50 ps (sign-off) | sign-off passes; latency 313 ps, skew 72.9 ps, clock slew 43.6 ps; port skew 33.7 ps, over the plan's 30 ps (Open items) |
+| Macro clock point (plan) | inside the register arrivals | 324.0 to 331.6 ps at SS against registers at 297.8 to 376.6 ps; 190.5 to 196.0 ps at FF against 181.0 to 240.5 ps (`report_clocks.tcl`) |
+| Equivalence | final netlist equal to the synthesized one | pass |
+| Slew | 320 ps | 296.5 ps worst at SS |
+| Scan | chains of at most 400 flops, within one flop | 22 chains of 212 or 213 on `clk`, 132 and 131 on `axil_clk`; every chain shifts in `scan_shift.sh` |
+| Four copies stacked | the chip places the macro unchanged | pass at a 155.52 um pitch; sample-bus hops +500.4 ps setup at SS, +91.2 ps hold at FF from the views (`four_leg.sh`) |
 | Throughput, latency | 1 bin per cycle, 12 cycles | 1.0, 12 in all twelve runs |
-| Size | about 50,000 placed cells | 53,576 placed cells; 48,957 synthesized; 480 spare cells |
+| Size | about 50,000 placed cells | 53,555 placed cells; 48,957 synthesized; 480 spare cells |
 | Outline | die at most 28,684 um2 | 192.456 x 149.04 um, unchanged |
-| Utilization | 54% starting | 56.9% |
+| Utilization | 54% starting | 56.8% (`check_floorplan.tcl`) |
+| Vt mix | SLVT at most 28% of cells | 12.4% of 57,928 cells |
 | Coverage | 90% of lines and branches | 100% and 100% |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95% (mutant 110 survives, see Open items) |
-| Static IR drop | 3% per rail | 1.19% at the committed bumps |
+| Static IR drop | 3% per rail | 1.27% on VSS, 1.06% on VDD at the committed bumps; 1.53% and 1.39% at the worst bump-grid position (`ir_worst.sh`) |
 | Routing, DRC, LVS | no violation; no class of error beyond a stock block's | 0 router violations; DRC and LVS pass |
-| CI | `.ci/run` on a clean clone, empty HOME | passed at commit 3c8e833 on 8 threads in 1,730 s (29 min, 22 of them in the flow through detailed placement); at 809d06d on 6 threads in 1,401 s |
+| Hold buffers | (review item R5) | 3,877: input ports 1,980, SRAM 815, functional 479, scan 329, mixed 274 (`hold_buffers.tcl`) |
+| CI | `.ci/run` on a clean clone, empty HOME | passed at commit dc44c60 on 4 threads in 1,396 s (23 min) |
+
+RELEASE_RUN_PLACEHOLDER
 
 ## Release 1.0
 
@@ -118,18 +116,26 @@ the recorded sign-off run.
 - Power: each store is clocked through a clock gate of its own whose
   enable is its access (`rtl/jdc_sram.v`), since the macro's view charges
   its clock pin at every edge. The macros' share of the view fell from
-  17.02 to 1.66 mW and the workload's power from 60.59 to 45.18 mW (goal
+  17.02 to 1.66 mW and the workload's power from 60.59 to 45.14 mW (goal
   46.0 mW). The change has its review (design review, items G1 to G3): the
   gates are `ICGx3` in the layout, and `scripts/sram_read_check.sh` holds
   every use of read data to the cycle after a read.
+- Macro clock point: each store's gate hangs above the nearest register
+  leaf, spare flops left out of the leaf search, and `report_clocks.tcl`
+  passes.
 - R2, hold on every path: the ECO slows cells by Vt swaps on any path under
-  8 ps at FF, port paths included; the worst path holds +7.00 ps at FF.
+  8 ps at FF, port paths included; the worst path holds +6.90 ps at
+  sign-off.
 - R3, flat timing: `scripts/flat_four.sh` times the four copies flat at SS
   and FF, and every path inside a copy and at its ports reads as the block
   alone. The plan and the integration notes carry its figures.
 - R4, spare cells: 480 in 40 clusters, listed in the integration notes and
   held by `check_floorplan.tcl`.
-- CI runs `sram_read_check.sh` and the spare-cell check.
+- Registers that the tree builder leaves on a branch net move to a leaf in
+  the ECO stage (`eco_route.tcl`), and chain ends move only between leaves
+  of their own tree, so equivalence and the clock slew pass.
+- CI runs `sram_read_check.sh` and the spare-cell check; the bench,
+  coverage and mutant runs go beside the flow.
 
 ## Closed in release 1.0
 
@@ -160,27 +166,27 @@ the recorded sign-off run.
 
 ## Open items
 
-- Sign-off of release 1.1: run `sixth_pass` fails equivalence (and the
-  RTL match) on two registers and the clock slew on one, all placed by
-  `port_clocks.tcl`; the fixes are committed and the corrected ECO is to be
-  signed off, then the release run made.
-- Macro clock point: in run `sixth_pass` the macro `weight_store[2]` is
-  clocked 12.9 ps before the earliest register at SS (`report_clocks.tcl`
-  fails); fixed in `clock.tcl` for the next clock tree.
-- R1, port skew: 33.9 ps in run `sixth_pass`, over the plan's 30 ps
-  (sign-off's 50 ps passes). The tree of this run put some leaves 31 to
-  39 ps after the mean, and the fix that hung chain ends on a branch broke
-  the clock slew, so chain ends now move only between leaves.
-- R5, hold buffers before input registers: 1,926 after the tree of run
-  `sixth_pass` against 1,884 in release 1.0. Moving input registers up a
-  level of the tree loaded the parents, and buffers of their own moved only
-  a few leaves; the ECO's SLVT leaf buffers help the worst port paths only.
+- R1, port skew: 33.7 ps at sign-off in run `eighth_pass`, over the plan's
+  30 ps (sign-off's 50 ps passes). The sample bus's south leaves, where
+  chain 0 ends, come out of the tree about 34 ps after the mean with no
+  nearer leaf within 20 um. Buffers of their own for groups of late port
+  leaves brought them to 27.5 ps in the placement estimate (trial
+  `port_leaves_trial`), but their routed clock wires broke hold (run
+  `ninth_pass`, 159 endpoints under target, worst -9.7 ps in the ECO's
+  view), and that form was taken back.
+- R5, hold buffers before input registers: 1,980 in run `eighth_pass`
+  (1,938 in release 1.0). The same grouped buffers, which moved 14 input
+  leaves ahead of the mean, are what failed hold once routed.
 - Mutant 110 (`read_go` stuck at 1 in the sweep enable of one gradient
   store) survives: it adds reads that no port shows and changes power only,
   and the testbench is fixed (verification plan, Weaknesses).
 - The ECO stage repairs by Vt swaps and reroutes only nets whose clock pins
-  moved. Its route stops on untouched pins (DRT-1231) and needs a second
-  run from the database.
+  moved. The sequencer's `clear_address[6]` lands on a branch net in every
+  tree so far, and the ECO route stops on an untouched pin (DRT-1231) and
+  needs a second run from the database: about 75 minutes of the flow.
+- Two scan-in port paths hold +0.28 ps in the ECO's own view, which leaves
+  the scan enable free, with no cell left to slow; sign-off reads +6.90 ps
+  or better on every path.
 - Weaknesses listed in the verification plan.
 
 ## Documents
@@ -215,12 +221,14 @@ objects that match nothing, macro legality, supply connections, and
 macro orientation, scan chains, the fanout of the `scan_en` tree, routing
 layers and the SLVT share), and
 `signoff run --early` on the placed database (SIGNOFF PARTIAL at best, since
-it leaves out the checks that need a routed layout), after the store read
-check (`scripts/sram_read_check.sh`). `.ci/run` calls it. On a clean clone
-at commit 3c8e833 with an empty HOME, `.ci/run` passed every step in 1,730 s
-on 8 threads (1,293 s in the flow through detailed placement), above the
-20-minute aim; at 809d06d it took 1,401 s on 6 threads. Later commits change
-only `runs/` and `signoff/pending`, whose project rows CI does not read.
+it leaves out the checks that need a routed layout), and the store read
+check (`scripts/sram_read_check.sh`). The bench, coverage, mutant and store
+read runs go beside the flow on half as many threads. `.ci/run` calls it.
+On a clean clone at commit dc44c60 with an empty HOME and `NUM_CORES=4`,
+`.ci/run` passed every step in 1,396 s (1,275 s in the flow through detailed
+placement); at 3c8e833, before the side runs, it took 1,730 s on 8 threads.
+Later commits change only documents, run records, the views and
+`signoff/pending`, whose project rows CI does not read.
 
 `make signoff` builds through the ECO stage and the hand-off views
 (`make handoff`, into `build/handoff`), and then runs the four-leg placement
