@@ -64,7 +64,12 @@ which changed none of the flow's inputs, unless a row names another run.
 | Hold buffers | (review item R5) | 3,877: input ports 1,980, SRAM 815, functional 479, scan 329, mixed 274 (`hold_buffers.tcl`) |
 | CI | `.ci/run` on a clean clone, empty HOME | passed at commit dc44c60 on 4 threads in 1,396 s (23 min) |
 
-RELEASE_RUN_PLACEHOLDER
+### Release run
+
+`signoff run signoff/rutland_jdc.toml --release` on the `eighth_pass`
+database at commit 6e3e0b7 was still running when this was written; until
+its verdict is recorded here, release 1.1 is signed off by the recording
+run only.
 
 ## Release 1.0
 
