@@ -129,3 +129,14 @@ skew and the port skew of review item R1 for at most about 1 mW; the 24
 clock gates take 0.03 mW and the flops 5.39 mW, which a finer gating of
 the datapath ranks could lower only in cycles without a valid bin; their
 share of the workload was not measured.
+
+Release run
+-----------
+
+``signoff run signoff/rutland_jdc.toml --release -j 8`` in the same clone
+at commit 6e3e0b7, on the same database, in 1,143 s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rutland_jdc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 is commit 6e3e0b7.

@@ -19,14 +19,14 @@ sequencer, the pin channels between the pairs, and the datapath in the band
 above them.
 
 **Release 1.1** lowers the workload's power from 60.6 to 45.1 mW (goal
-46.0 mW) with the outline, pins, function and every target of release 1.0
+46.0 mW) with the outline, pins, function and every sign-off target of release 1.0
 kept, and carries the findings of the release 1.0 review. Run `eighth_pass`
 built it from an empty build folder on a clone of commit b918a5b with 8
 threads. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in that clone at
 commit 6d6d572 gave `SIGNOFF PASS rutland_jdc: 29 passed` with every
-project step passing, and the recorded figures are in commit 6e3e0b7, on
-which `signoff run signoff/rutland_jdc.toml --release` ran on the same
-database (see Release run below). Open: the plan's 30 ps port skew (33.7 ps
+project step passing. The recorded figures are in commit 6e3e0b7, the
+release commit, on which `signoff run signoff/rutland_jdc.toml --release`
+gave `SIGNOFF PASS rutland_jdc: 30 passed` on the same database. Open: the plan's 30 ps port skew (33.7 ps
 measured) and the count of hold buffers before input registers (review items
 R1 and R5), and mutant 110 (see Open items).
 
@@ -66,10 +66,14 @@ which changed none of the flow's inputs, unless a row names another run.
 
 ### Release run
 
-`signoff run signoff/rutland_jdc.toml --release` on the `eighth_pass`
-database at commit 6e3e0b7 was still running when this was written; until
-its verdict is recorded here, release 1.1 is signed off by the recording
-run only.
+Release 1.1 is commit 6e3e0b7. `signoff run signoff/rutland_jdc.toml
+--release -j 8` on the `eighth_pass` database in the same clone at that
+commit gave, in 1,143 s:
+
+    SIGNOFF PASS rutland_jdc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record check passing all 17 recorded figures, which equal those
+of the recording run.
 
 ## Release 1.0
 
