@@ -383,7 +383,7 @@ runs passed on the synthesized and final netlists (gatesim 24 of 24), the
 scan shift simulation passed on all 24 chains, the four-state reset
 simulation and ``sram_read_check.sh`` passed, and coverage and mutants gave
 the same figures. ``.ci/run`` passed on a clean clone of commit dc44c60
-with an empty HOME and 4 threads.
+with an empty HOME and 4 threads, and at commit ece405f on 8 threads.
 
 In run ``fifth_pass`` (sign-off at commit 4bef3a3) the twelve runs also
 passed on the synthesized and the final netlists, each from three random starts and from

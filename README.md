@@ -62,7 +62,7 @@ which changed none of the flow's inputs, unless a row names another run.
 | Static IR drop | 3% per rail | 1.27% on VSS, 1.06% on VDD at the committed bumps; 1.53% and 1.39% at the worst bump-grid position (`ir_worst.sh`) |
 | Routing, DRC, LVS | no violation; no class of error beyond a stock block's | 0 router violations; DRC and LVS pass |
 | Hold buffers | (review item R5) | 3,877: input ports 1,980, SRAM 815, functional 479, scan 329, mixed 274 (`hold_buffers.tcl`) |
-| CI | `.ci/run` on a clean clone, empty HOME | passed at commit dc44c60 on 4 threads in 1,396 s (23 min) |
+| CI | `.ci/run` on a clean clone, empty HOME | passed at commit ece405f on 8 threads in 1,159 s (19 min); at dc44c60 on 4 threads in 1,396 s |
 
 ### Release run
 
@@ -233,9 +233,11 @@ layers and the SLVT share), and
 it leaves out the checks that need a routed layout), and the store read
 check (`scripts/sram_read_check.sh`). The bench, coverage, mutant and store
 read runs go beside the flow on half as many threads. `.ci/run` calls it.
-On a clean clone at commit dc44c60 with an empty HOME and `NUM_CORES=4`,
-`.ci/run` passed every step in 1,396 s (1,275 s in the flow through detailed
-placement); at 3c8e833, before the side runs, it took 1,730 s on 8 threads.
+On a clean clone at commit ece405f with an empty HOME and an otherwise
+empty environment, `.ci/run` passed every step in 1,159 s on its default 8
+threads (1,061 s in the flow through detailed placement, the side runs
+beside it); at dc44c60 with `NUM_CORES=4` it took 1,396 s, and at 3c8e833,
+before the side runs, 1,730 s on 8 threads.
 Later commits change only documents, run records, the views and
 `signoff/pending`, whose project rows CI does not read.
 
