@@ -70,7 +70,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan global-place place cts global-route route final eco handoff signoff \
-	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four
+	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four eco1-source eco1-synth
 
 all: place
 
@@ -113,6 +113,18 @@ eco: final
 		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_2 || \
 		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_3; } && \
 		$(LAYOUT) do-6_report && $(LAYOUT) do-gds)
+
+# Release 1.2 is a metal-only ECO on release 1.1's final database. The
+# patches in eco/ go to a copy of the sources, whose RTL is synthesized alone
+# for the equivalence check and the gate-level runs.
+ECO1 := $(CURDIR)/build/rutland_jdc_eco1
+ECO1_SOURCE := $(ECO1)/source
+
+eco1-source:
+	scripts/eco_source.sh $(ECO1_SOURCE)
+
+eco1-synth: eco1-source
+	$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL="$$(ls $(ECO1_SOURCE)/rtl/*.v | tr '\n' ' ')"
 
 # views for chip integration, from the final database
 handoff: eco
