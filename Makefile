@@ -70,7 +70,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan global-place place cts global-route route final eco handoff signoff \
-	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four eco1-source eco1-synth
+	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four eco1-source eco1-synth \
+	eco1 eco1-start eco1-steps eco1-logic eco1-run-logic
 
 all: place
 
@@ -125,6 +126,36 @@ eco1-source:
 
 eco1-synth: eco1-source
 	$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL="$$(ls $(ECO1_SOURCE)/rtl/*.v | tr '\n' ' ')"
+
+# The change is made on a copy of release 1.1's final database and routed
+# again where it touched; the final report and the GDS are made from it as
+# for release 1.1. A second and a third run take the nets on which the router
+# stopped (DRT-1231) as well.
+ECO1_INPUTS := $(CURDIR)/flow/rutland_jdc/eco_hold.tcl $(ECO1)/results/1_synth.v
+eco1: eco eco1-synth
+	$(call stage,eco1,$(ECO1_INPUTS),$(STAMPS)/eco,$(MAKE) --no-print-directory eco1-steps BUILD=$(ECO1) START=$(RESULTS))
+
+eco1-start:
+	mkdir -p $(RESULTS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+	cp $(START)/6_final.odb $(RESULTS)/eco1_start.odb
+	cp $(START)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(START)/6_final.sdc $(RESULTS)/6_final.sdc
+	rm -f $(RESULTS)/eco1_route_nets.txt
+
+eco1-steps: eco1-start
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_hold.tcl RUN_LOG_NAME_STEM=8_eco1 || \
+		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_hold.tcl RUN_LOG_NAME_STEM=8_eco1_2 || \
+		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_hold.tcl RUN_LOG_NAME_STEM=8_eco1_3
+	$(LAYOUT) do-6_report
+	$(LAYOUT) do-gds
+
+# the change alone, unrouted, for the equivalence check while it is written
+eco1-logic: eco1-synth
+	$(MAKE) --no-print-directory eco1-start BUILD=$(ECO1) START=$(RESULTS)
+	ECO_LOGIC_ONLY=1 $(MAKE) --no-print-directory -C $(CURDIR) eco1-run-logic BUILD=$(ECO1)
+
+eco1-run-logic:
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_hold.tcl RUN_LOG_NAME_STEM=8_eco1_logic
 
 # views for chip integration, from the final database
 handoff: eco

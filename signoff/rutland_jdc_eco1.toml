@@ -1,3 +1,110 @@
 include = "signoff/rutland_jdc.limits.toml"
 name = "rutland_jdc_eco1"
 design = "eco/rutland_jdc_eco1.json"
+
+# both clocks are divided from one source on the chip, so their phase is fixed
+related_clocks = [["clk", "axil_clk"]]
+
+# the final database may be named for a run of the change alone
+[vars]
+odb = "build/rutland_jdc_eco1/results/6_final.odb"
+
+# files.synth is the patched RTL synthesized alone, with release 1.1's script
+[files]
+synth = "build/rutland_jdc_eco1/results/1_synth.v"
+odb = "$odb"
+gds = "build/rutland_jdc_eco1/results/6_final.gds"
+
+# Release 1.2 is a metal-only change on release 1.1's routed block: spare
+# cells rewired, no cell added, removed, moved or resized.
+[frozen]
+start = "build/rutland_jdc/results/6_final.odb"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*_sdfh_1"]
+reason = "the three HOLD registers are spare flops moved from clk leaves to leaves of the register file's gated axil_clk tree, and every used spare flop's D leaves its tie net"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rutland_jdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rutland_jdc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# scan chains are stitched in the layout, so the synthesized netlist and the
+# RTL have the scan ports tied off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# The chip feeds each rail from bumps 50 um apart on the M9 straps, the two
+# rails' columns 25 um apart. Each bump's pad, 16 um square, lies on the
+# nearest strap of its net, which it touches at three points 7 um apart.
+[power]
+sources.VDD = [
+    ["M9", 9.68, 17.5], ["M9", 9.68, 24.5], ["M9", 9.68, 31.5], ["M9", 52.88, 17.5],
+    ["M9", 52.88, 24.5], ["M9", 52.88, 31.5], ["M9", 117.68, 17.5], ["M9", 117.68, 24.5],
+    ["M9", 117.68, 31.5], ["M9", 160.88, 17.5], ["M9", 160.88, 24.5], ["M9", 160.88, 31.5],
+    ["M9", 9.68, 67.5], ["M9", 9.68, 74.5], ["M9", 9.68, 81.5], ["M9", 52.88, 67.5],
+    ["M9", 52.88, 74.5], ["M9", 52.88, 81.5], ["M9", 117.68, 67.5], ["M9", 117.68, 74.5],
+    ["M9", 117.68, 81.5], ["M9", 160.88, 67.5], ["M9", 160.88, 74.5], ["M9", 160.88, 81.5],
+    ["M9", 9.68, 117.5], ["M9", 9.68, 124.5], ["M9", 9.68, 131.5], ["M9", 52.88, 117.5],
+    ["M9", 52.88, 124.5], ["M9", 52.88, 131.5], ["M9", 117.68, 117.5], ["M9", 117.68, 124.5],
+    ["M9", 117.68, 131.5], ["M9", 160.88, 117.5], ["M9", 160.88, 124.5], ["M9", 160.88, 131.5],
+]
+sources.VSS = [
+    ["M9", 28.08, 17.5], ["M9", 28.08, 24.5], ["M9", 28.08, 31.5], ["M9", 92.88, 17.5],
+    ["M9", 92.88, 24.5], ["M9", 92.88, 31.5], ["M9", 136.08, 17.5], ["M9", 136.08, 24.5],
+    ["M9", 136.08, 31.5], ["M9", 179.28, 17.5], ["M9", 179.28, 24.5], ["M9", 179.28, 31.5],
+    ["M9", 28.08, 67.5], ["M9", 28.08, 74.5], ["M9", 28.08, 81.5], ["M9", 92.88, 67.5],
+    ["M9", 92.88, 74.5], ["M9", 92.88, 81.5], ["M9", 136.08, 67.5], ["M9", 136.08, 74.5],
+    ["M9", 136.08, 81.5], ["M9", 179.28, 67.5], ["M9", 179.28, 74.5], ["M9", 179.28, 81.5],
+    ["M9", 28.08, 117.5], ["M9", 28.08, 124.5], ["M9", 28.08, 131.5], ["M9", 92.88, 117.5],
+    ["M9", 92.88, 124.5], ["M9", 92.88, 131.5], ["M9", 136.08, 117.5], ["M9", 136.08, 124.5],
+    ["M9", 136.08, 131.5], ["M9", 179.28, 117.5], ["M9", 179.28, 124.5], ["M9", 179.28, 131.5],
+]
+macro_mw.fakeram_256x128 = 4.0
+
+# release 1.1 lowers the workload's power by a quarter from 60.6 mW at TT
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+# the interface specification, section Registers: every response is OKAY
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY by the specification, so both response fields are tied to 0"
+
+# the interface specification, section Input word: bits 159 to 149 are reserved
+[[allow]]
+what = "unread_input"
+names = ["s_bin_tdata[149]", "s_bin_tdata[150]", "s_bin_tdata[151]", "s_bin_tdata[152]",
+         "s_bin_tdata[153]", "s_bin_tdata[154]", "s_bin_tdata[155]", "s_bin_tdata[156]",
+         "s_bin_tdata[157]", "s_bin_tdata[158]", "s_bin_tdata[159]"]
+reason = "bits 159 to 149 of the input word are reserved and not read by the specification"
+
+# release 1.2 is metal-only
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
