@@ -71,7 +71,8 @@ endef
 
 .PHONY: all synth floorplan global-place place cts global-route route final eco handoff signoff \
 	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four eco1-source eco1-synth \
-	eco1 eco1-start eco1-steps eco1-logic eco1-run-logic
+	eco1 eco1-start eco1-steps eco1-logic eco1-run-logic \
+	signoff-rutland_jdc signoff-rutland_jdc_eco1 check-final
 
 all: place
 
@@ -166,7 +167,9 @@ handoff: eco
 # sign-off run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the same run.
 # The views come first, since sign-off holds the committed ones equal to them.
-signoff: eco
+signoff: signoff-rutland_jdc signoff-rutland_jdc_eco1
+
+signoff-rutland_jdc: eco
 	@mkdir -p $(CURDIR)/build/signoff
 	@failed=""; \
 	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff || failed="$$failed handoff"; \
@@ -188,8 +191,46 @@ signoff: eco
 		> $(BUILD)/reports/hold_buffers.txt 2>&1 && grep -qx "hold_buffers: PASS" $(BUILD)/reports/hold_buffers.txt \
 		|| failed="$$failed hold_buffers"; \
 	wait $$ir_worst || failed="$$failed ir_worst"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff-rutland_jdc: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff-rutland_jdc: every step passed"
+
+# The same scripts on release 1.2's database, with its own views, parasitics
+# and patched sources. The register file and the core keep their scan
+# chains, so scan_shift.sh flushes the ECO's netlist as release 1.1's.
+signoff-rutland_jdc_eco1: eco1
+	@mkdir -p $(CURDIR)/build/signoff
+	@failed=""; \
+	scripts/handoff.sh $(ECO1)/results $(CURDIR)/build/handoff_eco1 || failed="$$failed handoff"; \
+	IR_CONFIG=$(CURDIR)/signoff/rutland_jdc_eco1.toml IR_LEF=$(CURDIR)/build/handoff_eco1/rutland_jdc.lef \
+		IR_OUT=$(CURDIR)/build/ir_worst_eco1 IR_STAMP=$(STAMPS)/eco1 scripts/ir_worst.sh > /dev/null & ir_worst=$$!; \
+	HANDOFF=$(CURDIR)/build/handoff_eco1 REPORT=$(CURDIR)/build/four_leg_eco1/four_leg.rpt \
+		scripts/four_leg.sh > /dev/null || failed="$$failed four_leg"; \
+	signoff run signoff/rutland_jdc_eco1.toml --out build/signoff/rutland_jdc_eco1 -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	RESULTS_DIR=$(ECO1)/results openroad -no_init -no_splash -exit $(CURDIR)/flow/lib/final_netlist.tcl \
+		> $(ECO1)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
+	NETLIST=$(ECO1)/results/6_final.v SS_SPEF=$(CURDIR)/build/signoff/rutland_jdc_eco1/parasitics/SS.spef \
+		FF_SPEF=$(CURDIR)/build/signoff/rutland_jdc_eco1/parasitics/FF.spef REPORT=$(CURDIR)/build/flat_four_eco1/flat_four.rpt \
+		scripts/flat_four.sh > /dev/null || failed="$$failed flat_four"; \
+	scripts/scan_shift.sh $(ECO1)/results/6_final.v build/scan_shift_eco1 || failed="$$failed scan_shift"; \
+	scripts/reset_xcheck.sh $(ECO1_SOURCE)/rtl build/reset_xcheck_eco1 || failed="$$failed reset_xcheck"; \
+	SRAM_READ_BENCH=$(ECO1_SOURCE)/tb/rutland_jdc_tb.sv SRAM_READ_DESIGN=$(CURDIR)/eco/rutland_jdc_eco1.json \
+		scripts/sram_read_check.sh $(ECO1_SOURCE)/rtl build/sram_read_check_eco1 > /dev/null || failed="$$failed sram_read_check"; \
+	$(MAKE) --no-print-directory check-final BUILD=$(ECO1) > /dev/null 2>&1 || failed="$$failed check_floorplan"; \
+	REPORT_LOGS=$(ECO1)/logs CLOCKS_REPORT=$(ECO1)/reports/clocks.rpt LOOPS_REPORT=$(ECO1)/reports/loops.rpt \
+		scripts/routed_reports.sh $(ECO1)/results/6_final.odb $(SDC) $(ECO1)/results/6_final.spef || failed="$$failed routed_reports"; \
+	ROUTED_ODB=$(ECO1)/results/6_final.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
+		> $(ECO1)/reports/hold_buffers.txt 2>&1 && grep -qx "hold_buffers: PASS" $(ECO1)/reports/hold_buffers.txt \
+		|| failed="$$failed hold_buffers"; \
+	wait $$ir_worst || failed="$$failed ir_worst"; \
+	if [ -n "$$failed" ]; then echo "signoff-rutland_jdc_eco1: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff-rutland_jdc_eco1: every step passed"
+
+# the floorplan and scan check on a final database
+check-final:
+	@rm -f $(BUILD)/reports/check_floorplan.pass
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
+		CHECK_ODB=$(RESULTS)/6_final.odb CHECK_FINAL=1
+	@test -f $(BUILD)/reports/check_floorplan.pass || { echo "check_floorplan: FAILED"; exit 1; }
 
 # four copies stacked as on the chip, from the hand-off views
 four-leg: handoff

@@ -45,8 +45,7 @@
       "+test=saturation +cases=build/rutland_jdc_eco1/source/tests/cases",
       "+test=framing +cases=build/rutland_jdc_eco1/source/tests/cases",
       "+test=registers +axil_gaps +cases=build/rutland_jdc_eco1/source/tests/cases",
-      "+test=interval4 +cases=build/rutland_jdc_eco1/source/tests/cases",
-      "+test=steps +cases=build/rutland_jdc_eco1/source/tests/cases",
+      "+test=interval4_steps +cases=build/rutland_jdc_eco1/source/tests/cases",
       "+test=review +cases=build/rutland_jdc_eco1/source/tests/cases",
       "+test=resets +cases=build/rutland_jdc_eco1/source/tests/cases",
       "+test=host +axil_gaps +cases=build/rutland_jdc_eco1/source/tests/cases",

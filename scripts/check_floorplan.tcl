@@ -476,10 +476,13 @@ puts "scan_en: [llength $enable_nets] nets, at most $widest enable pins on one"
 # spare cells
 # The flow adds spares for 1% of the cells after global placement. The tree
 # and the repairs add about 12% more cells by the final layout, so the floor
-# is 0.8% at every stage.
+# is 0.8% at every stage. A spare that a metal-only change has used drives a
+# net; the unused ones keep every input on a tie cell and their flops on clk.
 set spare_kinds {INV BUF NAND2 NOR2 XOR2 AOI21 OAI21 AO22 SDFH}
 set spare_counts {}
+set spares_left {}
 set spares 0
+set used 0
 set others 0
 set quarters {SW 0 SE 0 NW 0 NE 0}
 set floating 0
@@ -492,6 +495,12 @@ foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
     incr others
     continue
+  }
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$master getType] eq "CORE"} {
+      set in_use 1
+    }
   }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
@@ -524,6 +533,14 @@ foreach inst [$block getInsts] {
   incr spares
   regexp {^(.*?)x[0-9]} [$master getName] -> kind
   dict incr spare_counts $kind
+  if {$in_use} {
+    incr used
+    if {[$master isSequential] && [clock_port [[$inst findITerm CLK] getNet]] ni {clk axil_clk}} {
+      fail "spare [$inst getName]: used, but clocked by neither clk nor axil_clk"
+    }
+    continue
+  }
+  dict incr spares_left $kind
   if {[$master isSequential] && [clock_port [[$inst findITerm CLK] getNet]] ne "clk"} {
     fail "spare [$inst getName]: not clocked by clk"
   }
@@ -536,17 +553,19 @@ if {$floating > 5} {
 }
 set spare_share [expr {100.0 * $spares / max($others, 1)}]
 puts [format "spares: %d cells, %.2f%% of %d (%s), by quarter %s" $spares $spare_share $others $spare_counts $quarters]
+puts [format "spares: %d used, %d left (%s), %.2f%% of the other cells left" $used [expr {$spares - $used}] $spares_left \
+  [expr {100.0 * ($spares - $used) / max($others, 1)}]]
 if {$spare_share < 0.8} {
   fail [format "spares: %d cells are %.2f%% of the cells, less than 0.8%%" $spares $spare_share]
 }
 foreach kind $spare_kinds {
-  if {![dict exists $spare_counts $kind]} {
-    fail "spares: no $kind"
+  if {![dict exists $spares_left $kind]} {
+    fail "spares: no $kind left"
   }
 }
 dict for {quarter count} $quarters {
   if {$count == 0} {
-    fail "spares: none in the $quarter quarter of the core"
+    fail "spares: none left in the $quarter quarter of the core"
   }
 }
 

@@ -2,7 +2,7 @@
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-handoff=$root/build/handoff
+handoff=${HANDOFF:-$root/build/handoff}
 
 export TECH_LEF=${TECH_LEF:-$platform/lef/asap7_tech_1x_201209.lef}
 export CELL_LEF=${CELL_LEF:-$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef}

@@ -3,11 +3,14 @@
 set -u -o pipefail
 scripts=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "${1:-$scripts/..}" && pwd)
-out=$root/build/ir_worst
+out=${IR_OUT:-$root/build/ir_worst}
+source_config=${IR_CONFIG:-$root/signoff/rutland_jdc.toml}
+view_lef=${IR_LEF:-$root/build/handoff/rutland_jdc.lef}
+stamp=${IR_STAMP:-$root/build/rutland_jdc/stamps/eco}
 
 # the ECO stage stamps its run only after the final database is written
-if [ ! -f "$root/build/rutland_jdc/stamps/eco" ]; then
-  echo "ir_worst: FAIL no finished routed database under $root/build/rutland_jdc"
+if [ ! -f "$stamp" ]; then
+  echo "ir_worst: FAIL no finished routed database ($stamp)"
   exit 1
 fi
 command -v signoff > /dev/null || { echo "ir_worst: FAIL no signoff"; exit 1; }
@@ -15,9 +18,9 @@ command -v signoff > /dev/null || { echo "ir_worst: FAIL no signoff"; exit 1; }
 # worst bump position
 # signoff names the design after the file, so the copy keeps the committed name
 mkdir -p "$out"
-config=$out/rutland_jdc.toml
-if ! python3 "$scripts/bump_positions.py" --config "$root/signoff/rutland_jdc.toml" \
-    --lef "$root/build/handoff/rutland_jdc.lef" --write-config "$config" > "$out/bump_positions.txt"; then
+config=$out/$(basename "$source_config")
+if ! python3 "$scripts/bump_positions.py" --config "$source_config" \
+    --lef "$view_lef" --write-config "$config" > "$out/bump_positions.txt"; then
   tail -n 1 "$out/bump_positions.txt"
   echo "ir_worst: FAIL no configuration written"
   exit 1

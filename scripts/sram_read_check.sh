@@ -5,7 +5,8 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
 work=${2:-$root/build/sram_read_check}
-bench=$root/tb/rutland_jdc_tb.sv
+bench=${SRAM_READ_BENCH:-$root/tb/rutland_jdc_tb.sv}
+design=${SRAM_READ_DESIGN:-$root/design.json}
 model=$root/scripts/sram_read_model.v
 jobs=4
 start=$SECONDS
@@ -40,7 +41,7 @@ bench = json.load(open(sys.argv[1]))["bench"]
 print(int(bench["seconds"]))
 for plusargs in bench["plusargs"]:
     print(plusargs)
-' "$root/design.json")
+' "$design")
 [ ${#tests[@]} -ge 2 ] || fail "no bench tests in design.json"
 limit=${SRAM_READ_TIMEOUT:-${tests[0]}}
 tests=("${tests[@]:1}")

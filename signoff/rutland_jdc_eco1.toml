@@ -108,3 +108,21 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# hand-off views, written by scripts/handoff.sh from the ECO's final database;
+# the abstract and the pin order are release 1.1's own
+[[rebuilt]]
+committed = "views/rutland_jdc.lef"
+built = "build/handoff_eco1/rutland_jdc.lef"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/handoff_eco1/pin_order.csv"
+
+[[rebuilt]]
+committed = "views/rutland_jdc_eco1_SS.lib"
+built = "build/handoff_eco1/rutland_jdc_SS.lib"
+
+[[rebuilt]]
+committed = "views/rutland_jdc_eco1_FF.lib"
+built = "build/handoff_eco1/rutland_jdc_FF.lib"
