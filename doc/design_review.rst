@@ -372,3 +372,55 @@ signed off. Each finding below was carried into release 1.1.
        so the item stays open.
      - trial ``port_leaves_trial``, runs ``ninth_pass`` and
        ``eighth_pass`` (``hold_buffers.tcl``)
+
+Review of the HOLD change
+-------------------------
+
+Release 1.2 adds ``HOLD`` (``CTRL`` bits 4:2) as a metal-only change from
+spare cells. The RTL change was reviewed once against its requirement text
+and the interface specification, looking only for failing cases, while the
+ECO script was drafted; the script was run on the layout after the review.
+The cases worked, in simulation of the patched RTL unless noted, were
+``HOLD`` written in every ``axil_clk`` cycle from three ``clk`` edges before
+a first bin to three after (every field takes the old or the new value
+together), a held sub-band's sweep write forced onto a stream read of the
+same word (the array keeps its word, the next-group register takes it a
+cycle later, and the sweep goes on), the sweep's first write with sub-band 0
+held and with only sub-band 1 or 2 held, the register reset and the core
+reset at every offset of a held sweep, unknown ``snap_hold`` and
+``sweep_hold`` before the first sweep in four-state simulation, ``HOLD`` with
+``ADAPT_EN`` off, an update interval of four with ``HOLD`` changed at every
+symbol, a sweep that becomes due while another runs, 200 random cases
+against a copy of the model with ``HOLD``, and, by reading, the spare
+flops' clocks, reset, scan and clock domains. None of those failed. The
+review found the two items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The patch changed the RTL alone. Run on it, the testbench's
+       ``registers`` case expected ``ID`` 0x4A444302 and ``CTRL`` 0x3 after
+       a write of all ones, ``reset_timing`` checked the old revision, no
+       ``hold`` case existed, and the interface specification still gave
+       ``CTRL`` bits 1:0 and the merge of a sweep write with a stream read
+       for every sub-band.
+     - low
+     - The specification, the model, the case generator and the testbench
+       carry the change in their own patch, with a directed case ``hold``.
+     - bench of ``rutland_jdc_eco1`` (``+test=hold``)
+   * - H2
+     - At SS the register file's tree arrives about 100 ps ahead of the core
+       registers, so the new path from ``HOLD`` to ``snap_hold`` crosses
+       from ``axil_clk`` to ``clk`` with little delay of its own and may
+       miss hold at FF.
+     - medium
+     - The ECO's own timing view and sign-off time it at FF in both modes,
+       and any repair uses spare buffers.
+     - ``scripts/eco_timing.sh``, sign-off of ``rutland_jdc_eco1``

@@ -20,8 +20,8 @@ gds = "build/rutland_jdc_eco1/results/6_final.gds"
 [frozen]
 start = "build/rutland_jdc/results/6_final.odb"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_sdfh_1"]
-reason = "the three HOLD registers are spare flops moved from clk leaves to leaves of the register file's gated axil_clk tree, and every used spare flop's D leaves its tie net"
+except = ["spare_11_sdfh_1", "spare_22_sdfh_1", "spare_33_sdfh_1"]
+reason = "the three HOLD registers are spare flops that eco_hold.tcl moves from leaves of clk to the nearest leaves of the register file's gated axil_clk tree"
 
 [[mode]]
 name = "func"

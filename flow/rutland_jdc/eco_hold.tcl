@@ -447,6 +447,12 @@ foreach b {0 1 2} {
   set macro [eco_inst "u_core.weight_store\\\[$b\\\].u_port.u_sram.narrow.u_macro"]
   lappend store_write [eco_unbuffered [eco_net $macro we_in]]
 }
+# The global router runs from before the first change, so that it keeps
+# every other net's route; the wires of each touched net go, and only those
+# nets are routed again. The router can stop on a pin of a net that was not
+# touched (DRT-1231, no access point). Such a net is kept in
+# eco1_route_nets.txt, and the next run, from the database again, takes its
+# wire off too.
 set extra_file $results/eco1_route_nets.txt
 set extra {}
 if {[file exists $extra_file]} {
@@ -461,8 +467,9 @@ set nets_before [llength [$block getNets]]
 
 # Each new register stores its value inverted, so that its QN gives the value
 # itself. SDFHx1 has no reset and only QN, and the spare flops keep SE and SI
-# on their tie cells, out of the scan chains. The sweep's registers and the
-# gates on the sequencer's paths take the nearest spares first.
+# on their tie cells, out of the scan chains. The gates on the bypass path
+# take the nearest spares first, then the weight stores' write gates, and the
+# registers last, since their paths have the most slack.
 set hold {}
 set snap_hold {}
 set sweep_hold {}
@@ -485,33 +492,25 @@ foreach b {0 1 2} {
   lappend sweep_hold [odb::dbNet_create $block [eco_register $synthesized "u_core.u_sequencer.sweep_hold\[$b\]"]]
 }
 
-# copy at the sweep's start, on clk
-set sweep_start_n [eco_gate inv sweep_start_n [dict create A $sweep_start]]
-foreach b {0 1 2} {
-  set cluster [eco_cluster {sdfh ao22 inv} [eco_center [list $sweep_start $sweep_active_n]]]
-  set flop [eco_take $cluster sdfh]
-  eco_connect $flop QN [lindex $sweep_hold $b]
-  set mux [eco_gate ao22 sweep_hold_${b}_mux [dict create A1 $sweep_start A2 [lindex $snap_hold $b] B1 $sweep_start_n B2 [lindex $sweep_hold $b]] $cluster]
-  eco_connect $flop D [eco_gate inv sweep_hold_${b}_next [dict create A $mux] $cluster]
-  lappend made [list sweep_hold_$b [$flop getName] $cluster]
-}
-lassign $sweep_hold held_0 held_1 held_2
-
 # bypass: the stream read of a held sub-band never counts as the same word
 # The gates take the sub-band decode, which arrives early, and leave the
 # late address compare alone.
 lassign $subband_n subband_0_n subband_1_n
+lassign $sweep_hold held_0 held_1 held_2
 eco_rewire $stream_read_01 A1 [eco_gate nor2 stream_read_0 [dict create A $subband_0 B $held_0]]
 eco_rewire $stream_read_1 A [eco_gate nor2 stream_read_1 [dict create A $subband_0_n B $held_1]]
 set subband_2_n [eco_gate nand2 subband_2_n [dict create A $subband_1 B $subband_0_n]]
 eco_rewire $stream_read B1 [eco_gate nor2 stream_read_2 [dict create A $subband_2_n B $held_2]]
 
 # first capture: none while sub-band 0 is held
-set held_0_n [eco_gate inv sweep_hold_0_n [dict create A $held_0]]
+set held_0_n [eco_gate inv sweep_hold_0_n [dict create A $held_0] [eco_cluster inv [eco_center [list $subband_0_decode]]]]
 eco_rewire $bypass_term A1 [eco_gate nand2 first_capture_bypass [dict create A $subband_0_decode B $held_0_n]]
 eco_rewire $first_term A2 [eco_gate nand2 first_capture_ready [dict create A [eco_net $first_write Y] B $held_0_n]]
 
 # weight stores: no write to a held sub-band while the sweep runs
+# The write net keeps one gate more on its way to the macro, an AO22 with
+# each pair on write and ~(sweep_active & held), taken next to the write's
+# driver; the kill term comes from registers and arrives early.
 set sweep_active [eco_gate inv sweep_active [dict create A $sweep_active_n]]
 foreach b {0 1 2} {
   set write [lindex $store_write $b]
@@ -521,22 +520,38 @@ foreach b {0 1 2} {
       lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
     }
   }
-  set write_n [eco_gate inv store_${b}_write_n [dict create A $write]]
-  set kept [eco_gate aoi21 store_${b}_write [dict create A1 $sweep_active A2 [lindex $sweep_hold $b] B $write_n]]
+  set cluster [eco_cluster {ao22} [eco_center [list $write]]]
+  set keep [eco_gate nand2 store_${b}_keep [dict create A $sweep_active B [lindex $sweep_hold $b]] \
+    [eco_cluster {nand2} [eco_center [list $write]]]]
+  set kept [eco_gate ao22 store_${b}_write [dict create A1 $write A2 $keep B1 $write B2 $keep] $cluster]
   foreach load $loads {
     eco_rewire {*}$load $kept
   }
 }
 
 # snapshot at the first bin, on clk
-set first_accept_n [eco_gate inv first_accept_n [dict create A $first_accept]]
+# first_accept arrives late, so it meets two gates of each snapshot in its
+# own cluster next to its driver: next = (first_accept | snap) &
+# (~first_accept | hold), stored as ~next by an OAI21.
 foreach b {0 1 2} {
-  set cluster [eco_cluster {sdfh ao22 inv} [eco_center [list $first_accept]]]
+  set cluster [eco_cluster {sdfh oai21 nand2 inv} [eco_center [list $first_accept]]]
   set flop [eco_take $cluster sdfh]
   eco_connect $flop QN [lindex $snap_hold $b]
-  set mux [eco_gate ao22 snap_hold_${b}_mux [dict create A1 $first_accept A2 [lindex $hold $b] B1 $first_accept_n B2 [lindex $snap_hold $b]] $cluster]
-  eco_connect $flop D [eco_gate inv snap_hold_${b}_next [dict create A $mux] $cluster]
+  set hold_n [eco_gate inv hold_${b}_n [dict create A [lindex $hold $b]] $cluster]
+  set take [eco_gate nand2 snap_hold_${b}_take [dict create A $first_accept B $hold_n] $cluster]
+  eco_connect $flop D [eco_gate oai21 snap_hold_${b}_next [dict create A1 $first_accept A2 [lindex $snap_hold $b] B $take] $cluster]
   lappend made [list snap_hold_$b [$flop getName] $cluster]
+}
+
+# copy at the sweep's start, on clk
+set sweep_start_n [eco_gate inv sweep_start_n [dict create A $sweep_start]]
+foreach b {0 1 2} {
+  set cluster [eco_cluster {sdfh ao22 inv} [eco_center [list $sweep_start $sweep_active_n]]]
+  set flop [eco_take $cluster sdfh]
+  eco_connect $flop QN [lindex $sweep_hold $b]
+  set mux [eco_gate ao22 sweep_hold_${b}_mux [dict create A1 $sweep_start A2 [lindex $snap_hold $b] B1 $sweep_start_n B2 [lindex $sweep_hold $b]] $cluster]
+  eco_connect $flop D [eco_gate inv sweep_hold_${b}_next [dict create A $mux] $cluster]
+  lappend made [list sweep_hold_$b [$flop getName] $cluster]
 }
 
 # HOLD, on the register file's gated clock
@@ -576,8 +591,7 @@ set low_567 [eco_gate nand2 read_low_567_n [dict create A $low_56 B $fire_7]]
 set id_or_ctrl [eco_gate nor2 read_id_or_ctrl [dict create A $low_0134 B $low_567]]
 set ctrl_read_n [eco_gate nand2 read_ctrl_n [dict create A $id_or_ctrl B $a2]]
 set ctrl_read [eco_gate inv read_ctrl [dict create A $ctrl_read_n]]
-set hold_2_n [eco_gate inv hold_2_n [dict create A [lindex $hold 2]]]
-set bit_4 [eco_gate nand2 read_bit_4 [dict create A $a2 B $hold_2_n]]
+set bit_4 [eco_gate nand2 read_bit_4 [dict create A $a2 B [$block findNet eco1_hold_2_n]]]
 foreach bit {2 3 4} {
   set flop [eco_inst "u_regfile.read_data\\\[$bit\\\]\$_DFFE_PP_"]
   set old [eco_net $flop D]
@@ -588,6 +602,64 @@ foreach bit {2 3 4} {
   }
   eco_connect $flop D [eco_gate ao22 read_data_$bit $inputs]
 }
+
+# hold from HOLD to snap_hold
+# The register file's tree reaches its leaves about 100 ps before the core's
+# at FF, so the new path from axil_clk to clk misses hold with its own gates
+# alone. Spare buffers, XOR2s with B tied low and AO22s with both A pins on
+# the signal and both B pins tied low delay it, each taken from the spares
+# nearest the snapshot's inverter of HOLD and put in front of it, until
+# the placement estimate holds hold_target at the fast corner.
+set hold_target 20.0
+set delay_kinds {buf xor2 ao22}
+estimate_parasitics -placement
+foreach b {0 1 2} {
+  set flop [eco_driver [lindex $snap_hold $b]]
+  set inverter [eco_driver [$block findNet eco1_hold_${b}_n]]
+  for {set count 0} {$count < 16} {incr count} {
+    set slack [get_property [get_pins [$flop getName]/D] slack_min]
+    if {$slack >= $hold_target} {
+      break
+    }
+    set best ""
+    foreach kind $delay_kinds {
+      set cluster [eco_cluster [list $kind] [eco_center [list $inverter]]]
+      set inst [lindex [eco_free $cluster $kind] 0]
+      lassign [$inst getLocation] x y
+      lassign [$inverter getLocation] mx my
+      set distance [expr {abs($x - $mx) + abs($y - $my)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $kind $cluster]
+        set best_distance $distance
+      }
+    }
+    lassign $best kind cluster
+    set source [eco_net $inverter A]
+    set inputs {}
+    foreach pin [dict get {buf {A} xor2 {A} ao22 {A1 A2}} $kind] {
+      dict set inputs $pin $source
+    }
+    eco_rewire $inverter A [eco_gate $kind snap_hold_${b}_delay_$count $inputs $cluster]
+    estimate_parasitics -placement
+  }
+  puts [format "eco_hold: snap_hold_%d hold %.1f ps in the placement estimate after %d delay cells" $b $slack $count]
+  if {$slack < $hold_target} {
+    eco_fail "snap_hold_$b holds [format %.1f $slack] ps with 16 delay cells"
+  }
+}
+
+# the placement estimate through every spare that the change uses
+set worst_setup ""
+foreach inst $used {
+  set pin [get_pins [$inst getName]/[expr {[[$inst getMaster] isSequential] ? "QN" : "Y"}]]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  puts [format "eco_hold: estimate %-22s setup %8s hold %8s" [$inst getName] $setup $hold]
+  if {[string is double -strict $setup] && ($worst_setup eq "" || $setup < $worst_setup)} {
+    set worst_setup $setup
+  }
+}
+puts "eco_hold: worst setup through the spares in the placement estimate $worst_setup ps"
 
 # summary
 foreach entry $made {
@@ -611,13 +683,8 @@ if {[info exists ::env(ECO_LOGIC_ONLY)]} {
   exit
 }
 
+
 # routing
-# The global router must run from before the first change, so that it keeps
-# every other net's route; the wires of each touched net go, and only those
-# nets are routed again. The router can stop on a pin of a net that was not
-# touched (DRT-1231, no access point). Such a net is kept in
-# eco1_route_nets.txt, and the next run, from the database again, takes its
-# wire off too.
 foreach name $extra {
   set net [$block findNet $name]
   if {$net eq "NULL"} {

@@ -23,8 +23,8 @@ if {$mode eq "func"} {
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-set worst_setup [sta::worst_slack_cmd max]
-set worst_hold [sta::worst_slack_cmd min]
+set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "eco_timing: %s %s worst setup %.2f ps, worst hold %.2f ps" $mode $corner $worst_setup $worst_hold]
 
 # slack through every used spare's output
