@@ -59,3 +59,4 @@ ninth_pass,b53cac8,2,ECO,,,,13.07,,-9.72,0,0,"grouped port leaves; ECO view afte
 eighth_pass,b918a5b,2,ECO,,,,11.07,,0.28,,,"ECO view; 88 Vt swaps incl. 10 leaf buffers to SLVT; clear_address[6] moved to a leaf, 3 nets routed again (second route, after DRT-1231)"
 eighth_pass,6d6d572,2,sign-off,53555,6917,56.8,10.26,0,6.90,0,0,"SIGNOFF PASS, 29 passed, every project step passed; power 45.14 mW; port skew 33.7 ps; 3877 hold buffers (input ports 1980)"
 eighth_pass,6e3e0b7,2,release,53555,6917,56.8,10.26,0,6.90,0,0,"signoff run --release on the same database: SIGNOFF PASS, 30 passed incl. record (17 figures equal); release 1.1"
+hold_eco_1,96d0c87,2,ECO,53555,,,-53.82,,-38.32,,0,"release 1.2 HOLD from 58 spares on eighth_pass's database, not signed off; ECO view: setup -53.8 ps first_accept to snap_hold, -1.7 ps store 0 write; hold -38.3 ps HOLD to snap_hold at FF; frozen and equiv pass, 202 nets rerouted"
