@@ -417,8 +417,107 @@ only in the cycles that access it. Its static drop at the committed bumps
 is 1.27% (VSS) and 1.06% (VDD), and at the worst position of one bump grid
 over the four copies 1.53% (VSS) and 1.39% (VDD) (``ir_worst.sh``).
 
-Verification
-------------
+Release 1.2
+-----------
+
+Release 1.2 adds ``HOLD`` (``CTRL`` bits 4:2, interface specification,
+section Registers) to release 1.1's routed block as a metal-only change
+(``flow/rutland_jdc/eco_hold.tcl``, run by ``make eco1``). Every cell stands
+where it stood, and the abstract, the pins and their order are release
+1.1's, so a chip built on release 1.1's views takes release 1.2 unchanged
+apart from the timing views (``views/rutland_jdc_eco1_SS.lib`` and
+``_FF.lib``) and the GDS. ``ID`` reads 0x4A444312, whose bits 7:4 give the
+metal revision.
+
+The change uses 72 of the 480 spare cells in 12 clusters. Nine spare flops
+hold the new registers: ``HOLD`` in clusters 11, 22 and 33, moved from
+their ``clk`` leaves to the nearest leaves of the register file's gated
+``axil_clk`` tree, the first-bin sample ``snap_hold`` in clusters 23, 24 and
+12, and the sweep's copy ``sweep_hold`` in clusters 34, 25 and 16, both on
+their own ``clk`` leaves. Seven spare buffers and six XOR2s with one input
+tied low delay ``HOLD`` on its way to ``snap_hold``, because the register
+file's leaves arrive about 100 ps before the core's at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Used
+     - Left
+   * - ``INVx1_ASAP7_75t_R``
+     - 11
+     - 69
+   * - ``BUFx2_ASAP7_75t_R``
+     - 7
+     - 33
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 16
+     - 64
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 8
+     - 72
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 6
+     - 34
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 0
+     - 40
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 3
+     - 37
+   * - ``AO22x1_ASAP7_75t_R``
+     - 12
+     - 28
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 9
+     - 31
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used
+   * - 11
+     - ``HOLD[2]``: flop, AO22, NAND2; a NAND2 of the read-back; a delay buffer
+   * - 12
+     - ``snap_hold[2]``: flop, OAI21, NAND2, inverter; two NOR2 and a NAND2
+       of the read address decode; the AO22 of read data bit 4; two delay
+       cells
+   * - 13
+     - the NOR2 of the bypass term for sub-band 2; weight store 1's write
+       AO22; the kill NAND2 of stores 0 and 1; the inverter of the ``CTRL``
+       write enable and a NOR2 of the read address decode
+   * - 14
+     - two NOR2 and a NAND2 of the bypass term; the NAND2 of the first
+       capture and the inverter of ``sweep_hold[0]``; weight store 0's write
+       AO22; the inverter of ``sweep_active``; a delay cell
+   * - 15
+     - weight store 2's write AO22 and its kill NAND2; a NAND2 of the first
+       capture; the inverter of the sweep's start
+   * - 16
+     - ``sweep_hold[2]``: flop, AO22, inverter
+   * - 22
+     - ``HOLD[0]``: flop, AO22, NAND2; three gates of the read address
+       decode; a delay buffer
+   * - 23
+     - ``snap_hold[0]``: flop, OAI21, NAND2, inverter; the read strobe's
+       NAND2 and inverter; the AO22 of read data bit 2; two delay cells
+   * - 24
+     - ``snap_hold[1]``: flop, OAI21, NAND2, inverter; the AO22 of read data
+       bit 3; two delay cells
+   * - 25
+     - ``sweep_hold[1]``: flop, AO22, inverter; a delay cell
+   * - 33
+     - ``HOLD[1]``: flop, AO22, NAND2; a delay buffer
+   * - 34
+     - ``sweep_hold[0]``: flop, AO22, inverter; two delay cells
+
+The nine new flops keep ``SE`` and ``SI`` on their clusters' tie cells and
+stand on no scan chain, so in shift mode they take their functional ``D``
+at every edge. This leaves the plan's rule that every flop is on a chain:
+4,933 flops are on chains and 9 are not. ``scripts/scan_shift.sh`` shifts
+every chain of the ECO's final netlist.
+
 
 The directed test of back-to-back updates to one group and of sweep writes
 that meet stream reads is the testbench run ``+test=collision``: three full

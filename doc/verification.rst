@@ -390,8 +390,65 @@ passed on the synthesized and the final netlists, each from three random starts 
 all ones, the scan shift simulation passed on all 24 chains of the final
 netlist, and the four-state reset simulation found no unknown control output.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``HOLD`` as a metal-only change. The frozen sources stay
+as they are, and the change to the RTL, the interface specification, the
+model, the case generator and the testbench is kept as patches in ``eco/``,
+which ``scripts/eco_source.sh`` applies to a copy in
+``build/rutland_jdc_eco1/source`` and from which it regenerates the cases.
+The configuration ``rutland_jdc_eco1`` runs the bench from that copy
+(``+cases=FOLDER`` gives the bench its case folder). Sign-off allows twelve
+runs, so ``interval4`` and ``steps`` share one run (``+test=interval4_steps``,
+each from its own reset) to make room for ``+test=hold``.
+
+The directed case ``hold`` holds each sub-band alone over two sweeps and
+then releases it, holds all three, writes ``HOLD`` in the cycle of a first
+bin, holds with ``ADAPT_EN`` off, resets the registers during a held sweep,
+and reads back ``CTRL`` and ``ID``. Indirect reads show the held weights
+unchanged and their gradients cleared. A write that meets a first bin may be
+taken by either symbol, so the generator follows both outcomes and the bench
+command ``wrfirst`` lands the write one ``clk`` edge before, at or after the
+accepting edge, while ``rdeither`` accepts either word as long as every read
+of one trial agrees. ``+test=hold`` failed on seven wrong forms of the RTL
+made by hand (the weight register still loading the sweep's word for a held
+sub-band, ``HOLD`` ignored, the store write not masked, held gradients not
+cleared, ``HOLD`` taken at the sweep's start instead of the first bin,
+``start`` stuck on the sweep's copy, and ``sweep_selected`` stuck at one),
+and on release 1.1's RTL at its first ``ID`` read. It passed on an eighth,
+which takes back only the change to ``hit`` (see Weaknesses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (``rutland_jdc_eco1``, patched RTL)
+     - Result
+   * - Every run of the bench
+     - 12 of 12 pass (``--only lock,design,bench`` at commit 4b4b133)
+   * - Line and branch coverage
+     - 100% of 537 lines and 233 branches
+   * - Mutants
+     - 30 of 30 caught, and 20 of 20 in control logic; the draw holds no
+       mutant on a line that the patch adds
+   * - Model self-checks (patched copy)
+     - 30 tests pass, seven of them on ``HOLD``; they failed nine times and
+       erred once on release 1.1's model
+   * - Equivalence of the ECO's netlist with the resynthesized patched RTL
+     - pass, 6 of 6 items (run ``hold_eco_1``, and the change alone before
+       routing at commit 6ea5bdc)
+
 Weaknesses
 ----------
+
+* The gates that keep a held sub-band's same-word read off the bypass
+  (``hit`` in the weight registers) sit on a merge that no run reaches (item
+  W2). No simulation shows them working; the equivalence check proves the
+  layout equal to the RTL there, and the RTL was read and simulated with a
+  forced merge in the review of the change.
+* The RTL takes a ``HOLD`` write that meets a first bin always the same way
+  (a write at the accepting edge or one after is not taken), so the bench's
+  branch for the other outcome runs only in the model.
 
 * The ``(reload & hit)`` term that sets ``first_ready`` in the weight
   registers looks unreachable when the RTL is read. A reload reads sub-band 0,
