@@ -228,37 +228,50 @@ placement with its checks (`make ci-flow`: unconstrained endpoints, SDC
 objects that match nothing, macro legality, supply connections, and
 `scripts/check_floorplan.tcl` for utilization, keep-outs, pin sides and order,
 macro orientation, scan chains, the fanout of the `scan_en` tree, routing
-layers and the SLVT share), and
+layers, the SLVT share and the spare cells), and
 `signoff run --early` on the placed database (SIGNOFF PARTIAL at best, since
 it leaves out the checks that need a routed layout), and the store read
-check (`scripts/sram_read_check.sh`). The bench, coverage, mutant and store
-read runs go beside the flow on half as many threads. `.ci/run` calls it.
-On a clean clone at commit ece405f with an empty HOME and an otherwise
-empty environment, `.ci/run` passed every step in 1,159 s on its default 8
-threads (1,061 s in the flow through detailed placement, the side runs
-beside it); at dc44c60 with `NUM_CORES=4` it took 1,396 s, and at 3c8e833,
-before the side runs, 1,730 s on 8 threads.
-Later commits change only documents, run records, the views and
-`signoff/pending`, whose project rows CI does not read.
+check (`scripts/sram_read_check.sh`). For release 1.2 it applies the patches
+in `eco/` to a copy of the sources (`scripts/eco_source.sh`, which fails
+when a patch does not apply), runs the patched model's self-checks, and runs
+`signoff run signoff/rutland_jdc_eco1.toml --only
+lock,design,bench,coverage,mutants` on the copy. The bench, coverage, mutant
+and store read runs of both releases go beside the flow in two groups of
+three eighths of its threads. `.ci/run` calls it. On a clean clone at commit
+6ea5bdc with an empty HOME and environment and `NUM_CORES=4`, beside an 8-thread
+ECO run on the same machine, `.ci/run` passed all nine steps; the flow
+through detailed placement took 1,105 s and the early run 130 s, and each
+side group (616 s and 43 s; 32 s, 1 s and 600 s) finished within them.
+At commit ece405f, before the release 1.2 group, it passed in 1,159 s on its
+default 8 threads.
 
-`make signoff` builds through the ECO stage and the hand-off views
-(`make handoff`, into `build/handoff`), and then runs the four-leg placement
-check (`scripts/four_leg.sh`), the whole sign-off run, the scan shift
-simulation on the final netlist, the four-state reset simulation,
-`check_floorplan.tcl` on the final database, the path and clock reports
+`make signoff` builds through the ECO stage, the release 1.2 change and the
+hand-off views of both, and runs for each configuration (`signoff-rutland_jdc`
+and `signoff-rutland_jdc_eco1`) the four-leg placement check
+(`scripts/four_leg.sh`), the whole sign-off run, the scan shift simulation
+on the final netlist, the four-state reset simulation, `check_floorplan.tcl`
+on the final database (spares used and left), the path and clock reports
 (`scripts/routed_reports.sh`), the hold-buffer count
 (`scripts/hold_buffers.tcl`), the flat timing of four copies
 (`scripts/flat_four.sh`), the store read check and the IR analysis at the
-worst bump position
-(`scripts/ir_worst.sh`, on four threads beside the sign-off run), and fails
-if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from
-the same sign-off run. Sign-off refuses `--record` together with
-`--release`, so a release is judged by `signoff run
-signoff/rutland_jdc.toml --release` after the recorded figures are
-committed. Other targets: `make
-synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make
-global-route`, `make route`, `make final`, `make eco`, `make handoff`, `make
-four-leg`, `make flat-four`, `make ir-worst` and `make picture`. `TAPS` (default 2) and
+worst bump position (`scripts/ir_worst.sh`, on four threads beside the
+sign-off run), and fails if any of them fails. The views go to
+`build/handoff` and `build/handoff_eco1`. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv` from the same sign-off runs. Sign-off refuses `--record`
+together with `--release`, so a release is judged by `signoff run
+signoff/NAME.toml --release` after the recorded figures are committed.
+
+Release 1.2's own targets: `make eco1-source` (the patched copy),
+`make eco1-synth` (the patched RTL synthesized alone, for the equivalence
+check and the gate-level runs), `make eco1` (the change on a copy of
+release 1.1's final database, routed where it touched, then the final report
+and the GDS, all in `build/rutland_jdc_eco1`) and `make eco1-logic` (the
+change alone, unrouted, for the equivalence check while it is written).
+`scripts/eco_timing.sh` gives the change's own timing view, one session a
+mode and corner. Other targets: `make synth`, `make floorplan`, `make
+global-place`, `make place`, `make cts`, `make global-route`, `make route`,
+`make final`, `make eco`, `make handoff`, `make four-leg`, `make
+flat-four`, `make ir-worst` and `make picture`. `TAPS` (default 2) and
 `NUM_CORES` (default 8) can be set on the command line, and layouts repeat
 exactly only at the same `NUM_CORES`. The reference model writes the test
 cases with `python3 model/make_cases.py`.
