@@ -419,6 +419,14 @@ cleared, ``HOLD`` taken at the sweep's start instead of the first bin,
 and on release 1.1's RTL at its first ``ID`` read. It passed on an eighth,
 which takes back only the change to ``hit`` (see Weaknesses).
 
+``scripts/eco_source.sh`` failed, as it must, on a checkout whose
+``rtl/jdc_weight_regs.v`` had one line changed under a hunk of the RTL
+patch. ``check_floorplan.tcl`` counts the spares that a change has used
+(those whose output drives a net) apart from those left, holds the left
+ones to the old rules, and allows a used flop on ``clk`` or ``axil_clk``.
+It passed on the routed database of run ``hold_eco_1`` and failed on a copy
+of it in which one used flop's clock pin was moved to its tie net.
+
 .. list-table::
    :header-rows: 1
 
