@@ -532,14 +532,17 @@ foreach b {0 1 2} {
 # snapshot at the first bin, on clk
 # first_accept arrives late, so it meets two gates of each snapshot in its
 # own cluster next to its driver: next = (first_accept | snap) &
-# (~first_accept | hold), stored as ~next by an OAI21.
+# (~first_accept | hold), stored as ~next by an OAI21. A spare buffer takes
+# the six new loads off first_accept, whose slew with them directly on its
+# net cost the stream's own first-bin registers 20 ps (run hold_eco_2).
+set first_accept_copy [eco_gate buf first_accept_copy [dict create A $first_accept]]
 foreach b {0 1 2} {
   set cluster [eco_cluster {sdfh oai21 nand2 inv} [eco_center [list $first_accept]]]
   set flop [eco_take $cluster sdfh]
   eco_connect $flop QN [lindex $snap_hold $b]
   set hold_n [eco_gate inv hold_${b}_n [dict create A [lindex $hold $b]] $cluster]
-  set take [eco_gate nand2 snap_hold_${b}_take [dict create A $first_accept B $hold_n] $cluster]
-  eco_connect $flop D [eco_gate oai21 snap_hold_${b}_next [dict create A1 $first_accept A2 [lindex $snap_hold $b] B $take] $cluster]
+  set take [eco_gate nand2 snap_hold_${b}_take [dict create A $first_accept_copy B $hold_n] $cluster]
+  eco_connect $flop D [eco_gate oai21 snap_hold_${b}_next [dict create A1 $first_accept_copy A2 [lindex $snap_hold $b] B $take] $cluster]
   lappend made [list snap_hold_$b [$flop getName] $cluster]
 }
 
