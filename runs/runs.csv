@@ -60,3 +60,4 @@ eighth_pass,b918a5b,2,ECO,,,,11.07,,0.28,,,"ECO view; 88 Vt swaps incl. 10 leaf 
 eighth_pass,6d6d572,2,sign-off,53555,6917,56.8,10.26,0,6.90,0,0,"SIGNOFF PASS, 29 passed, every project step passed; power 45.14 mW; port skew 33.7 ps; 3877 hold buffers (input ports 1980)"
 eighth_pass,6e3e0b7,2,release,53555,6917,56.8,10.26,0,6.90,0,0,"signoff run --release on the same database: SIGNOFF PASS, 30 passed incl. record (17 figures equal); release 1.1"
 hold_eco_1,96d0c87,2,ECO,53555,,,-53.82,,-38.32,,0,"release 1.2 HOLD from 58 spares on eighth_pass's database, not signed off; ECO view: setup -53.8 ps first_accept to snap_hold, -1.7 ps store 0 write; hold -38.3 ps HOLD to snap_hold at FF; frozen and equiv pass, 202 nets rerouted"
+hold_eco_2,6ea5bdc,2,ECO,53555,,,-9.82,-9.82,2.58,,0,"72 spares, 121 nets; ECO view: spare paths +43.3 ps setup at SS, +37.1 ps hold at FF; first_accept's new loads left last_channel[0] at -9.8 ps (+69.8 in release 1.1); 2.58 ps hold on axil_rst_n in shift mode (untouched port path)"
