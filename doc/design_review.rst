@@ -297,7 +297,8 @@ Findings of the release 1.0 review
 ----------------------------------
 
 Release 1.0 was reviewed against the plan's own figures once it had been
-signed off. Each finding below was carried into release 1.1.
+signed off. Each finding below was carried into release 1.1, and R6 into
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +373,18 @@ signed off. Each finding below was carried into release 1.1.
        so the item stays open.
      - trial ``port_leaves_trial``, runs ``ninth_pass`` and
        ``eighth_pass`` (``hold_buffers.tcl``)
+   * - R6
+     - The ECO stage could only swap Vt on the routed block, so a change of
+       function after release, even one that the spare cells could carry,
+       needed a new layout.
+     - medium
+     - ``flow/rutland_jdc/eco_hold.tcl`` finds the spares and the points of
+       a change by query, rewires them, and routes only the nets that
+       changed (incremental global route, detailed route with the DRT-1231
+       rerun), as a stage of its own (``make eco1``) with its own sign-off
+       configuration. Release 1.2's ``HOLD`` is made so.
+     - runs ``hold_eco_1`` to ``hold_eco_3``, sign-off of
+       ``rutland_jdc_eco1``
 
 Review of the HOLD change
 -------------------------

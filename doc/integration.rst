@@ -429,7 +429,7 @@ apart from the timing views (``views/rutland_jdc_eco1_SS.lib`` and
 ``_FF.lib``) and the GDS. ``ID`` reads 0x4A444312, whose bits 7:4 give the
 metal revision.
 
-The change uses 72 of the 480 spare cells in 12 clusters. Nine spare flops
+The change uses 73 of the 480 spare cells in 12 clusters. Nine spare flops
 hold the new registers: ``HOLD`` in clusters 11, 22 and 33, moved from
 their ``clk`` leaves to the nearest leaves of the register file's gated
 ``axil_clk`` tree, the first-bin sample ``snap_hold`` in clusters 23, 24 and
@@ -448,8 +448,8 @@ file's leaves arrive about 100 ps before the core's at FF.
      - 11
      - 69
    * - ``BUFx2_ASAP7_75t_R``
-     - 7
-     - 33
+     - 8
+     - 32
    * - ``NAND2x1_ASAP7_75t_R``
      - 16
      - 64
@@ -485,8 +485,9 @@ file's leaves arrive about 100 ps before the core's at FF.
        cells
    * - 13
      - the NOR2 of the bypass term for sub-band 2; weight store 1's write
-       AO22; the kill NAND2 of stores 0 and 1; the inverter of the ``CTRL``
-       write enable and a NOR2 of the read address decode
+       AO22; the kill NAND2 of stores 0 and 1; the buffer that carries
+       ``first_accept`` to the snapshots; the inverter of the ``CTRL`` write
+       enable and a NOR2 of the read address decode
    * - 14
      - two NOR2 and a NAND2 of the bypass term; the NAND2 of the first
        capture and the inverter of ``sweep_hold[0]``; weight store 0's write
