@@ -1,6 +1,6 @@
-diff -ruN a/rtl/jdc_core.v b/rtl/jdc_core.v
+diff -ruN a/rtl/jdc_core.v d/rtl/jdc_core.v
 --- a/rtl/jdc_core.v	2026-12-26 12:48:48.641420752 +0000
-+++ b/rtl/jdc_core.v	2026-12-26 12:49:08.384503774 +0000
++++ d/rtl/jdc_core.v	2026-12-26 17:45:38.251783107 +0000
 @@ -17,6 +17,7 @@
      input  wire [3:0]           cfg_interval,
      input  wire [3:0]           cfg_step_r1,
@@ -85,9 +85,9 @@ diff -ruN a/rtl/jdc_core.v b/rtl/jdc_core.v
                  .host_enable         (host_enable[b+3]),
                  .host_write          (host_write),
                  .host_address        (host_address),
-diff -ruN a/rtl/jdc_regfile.v b/rtl/jdc_regfile.v
+diff -ruN a/rtl/jdc_regfile.v d/rtl/jdc_regfile.v
 --- a/rtl/jdc_regfile.v	2026-12-26 12:48:48.642105381 +0000
-+++ b/rtl/jdc_regfile.v	2026-12-26 12:49:08.384039523 +0000
++++ d/rtl/jdc_regfile.v	2026-12-26 17:45:38.252225535 +0000
 @@ -36,6 +36,7 @@
      output wire [3:0]           cfg_interval,
      output wire [3:0]           cfg_step_r1,
@@ -144,9 +144,9 @@ diff -ruN a/rtl/jdc_regfile.v b/rtl/jdc_regfile.v
  
      assign ind_req = access_request;
      assign ind_write = access_write;
-diff -ruN a/rtl/jdc_sequencer.v b/rtl/jdc_sequencer.v
+diff -ruN a/rtl/jdc_sequencer.v d/rtl/jdc_sequencer.v
 --- a/rtl/jdc_sequencer.v	2026-12-26 12:48:48.642324874 +0000
-+++ b/rtl/jdc_sequencer.v	2026-12-26 12:49:08.385026481 +0000
++++ d/rtl/jdc_sequencer.v	2026-12-26 17:45:38.483664400 +0000
 @@ -9,6 +9,7 @@
      input  wire [3:0]           snap_interval,
      input  wire [3:0]           snap_step_r1,
@@ -165,13 +165,15 @@ diff -ruN a/rtl/jdc_sequencer.v b/rtl/jdc_sequencer.v
  );
  
      localparam WIDTH = 64 * TAPS;
-@@ -201,6 +203,13 @@
+@@ -201,6 +203,15 @@
          end
      endgenerate
  
 +    // held sub-bands, for the whole sweep
 +    always @(posedge gated_clk) begin
-+        if (start) begin
++        if (rst) begin
++            sweep_hold <= 3'd0;
++        end else if (start) begin
 +            sweep_hold <= snap_hold;
 +        end
 +    end
@@ -179,9 +181,9 @@ diff -ruN a/rtl/jdc_sequencer.v b/rtl/jdc_sequencer.v
      // words of the sweep: the weight word, and the gradient word shifted by
      // its step with its rounding bit
      always @(posedge gated_clk) begin
-diff -ruN a/rtl/jdc_store_port.v b/rtl/jdc_store_port.v
+diff -ruN a/rtl/jdc_store_port.v d/rtl/jdc_store_port.v
 --- a/rtl/jdc_store_port.v	2026-12-26 12:48:48.642534816 +0000
-+++ b/rtl/jdc_store_port.v	2026-12-26 12:49:22.708963214 +0000
++++ d/rtl/jdc_store_port.v	2026-12-26 17:45:38.252717906 +0000
 @@ -14,6 +14,7 @@
      input  wire             sweep_write,
      input  wire [7:0]       sweep_address,
@@ -207,9 +209,9 @@ diff -ruN a/rtl/jdc_store_port.v b/rtl/jdc_store_port.v
          .address    (address),
          .write_data (write_data),
          .read_data  (read_data)
-diff -ruN a/rtl/jdc_stream.v b/rtl/jdc_stream.v
+diff -ruN a/rtl/jdc_stream.v d/rtl/jdc_stream.v
 --- a/rtl/jdc_stream.v	2026-12-26 12:48:48.642608638 +0000
-+++ b/rtl/jdc_stream.v	2026-12-26 12:49:08.384770931 +0000
++++ d/rtl/jdc_stream.v	2026-12-26 17:45:46.848728997 +0000
 @@ -14,6 +14,7 @@
      input  wire [3:0]   cfg_interval,
      input  wire [3:0]   cfg_step_r1,
@@ -228,17 +230,27 @@ diff -ruN a/rtl/jdc_stream.v b/rtl/jdc_stream.v
  );
  
      reg  [13:0] bin_index;
-@@ -85,6 +87,7 @@
-             snap_interval <= cfg_interval;
-             snap_step_r1 <= cfg_step_r1;
-             snap_step_r3 <= cfg_step_r3;
-+            snap_hold <= cfg_hold;
-             last_channel <= channel_limit;
+@@ -89,6 +91,17 @@
          end
      end
-diff -ruN a/rtl/jdc_weight_regs.v b/rtl/jdc_weight_regs.v
+ 
++    // The sampled HOLD is cleared by the core reset, unlike the fields above,
++    // so that the spare flops that carry it start from a known state. No
++    // sweep reads it before the next first bin.
++    always @(posedge clk) begin
++        if (rst) begin
++            snap_hold <= 3'd0;
++        end else if (first_accept) begin
++            snap_hold <= cfg_hold;
++        end
++    end
++
+     // framing and port control
+     always @(posedge clk) begin
+         if (rst) begin
+diff -ruN a/rtl/jdc_weight_regs.v d/rtl/jdc_weight_regs.v
 --- a/rtl/jdc_weight_regs.v	2026-12-26 12:48:48.642684361 +0000
-+++ b/rtl/jdc_weight_regs.v	2026-12-26 12:49:08.385409680 +0000
++++ d/rtl/jdc_weight_regs.v	2026-12-26 17:45:38.253158354 +0000
 @@ -16,6 +16,7 @@
      input  wire                 first_write,
      input  wire                 host_write,
@@ -265,9 +277,9 @@ diff -ruN a/rtl/jdc_weight_regs.v b/rtl/jdc_weight_regs.v
      assign bypass = hit | first_capture;
  
      always @(*) begin
-diff -ruN a/rtl/rutland_jdc.v b/rtl/rutland_jdc.v
+diff -ruN a/rtl/rutland_jdc.v d/rtl/rutland_jdc.v
 --- a/rtl/rutland_jdc.v	2026-12-26 12:48:48.642761942 +0000
-+++ b/rtl/rutland_jdc.v	2026-12-26 12:49:08.383533769 +0000
++++ d/rtl/rutland_jdc.v	2026-12-26 17:45:38.253374594 +0000
 @@ -63,6 +63,7 @@
      wire [3:0]           cfg_interval;
      wire [3:0]           cfg_step_r1;

@@ -277,7 +277,61 @@ foreach pin {A B} {
 if {$ctrl_write_n eq ""} {
   eco_fail "no CTRL write enable shared by the ADAPT_EN mux"
 }
-set axil_reset_n [eco_net [eco_inst {axil_reset$_DFF_P_}] QN]
+# The register reset's inverted copies: the flop's QN and every buffer
+# below it. Each HOLD flop takes the nearest, since the QN's own net is slow
+# far from its flop at the west edge.
+set axil_reset_copies {}
+set pending [list [eco_net [eco_inst {axil_reset$_DFF_P_}] QN]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend axil_reset_copies $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [eco_net [$iterm getInst] Y]
+    }
+  }
+}
+
+# The core reset's copies: inverted ones from its synchronizer's QN through
+# buffers, and positive ones behind the first inverters.
+set core_reset_n_copies {}
+set core_reset_copies {}
+set pending [list [list [eco_net [eco_inst {core_reset$_DFF_P_}] QN] 0]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net positive
+  set pending [lrange $pending 1 end]
+  if {$positive} {
+    lappend core_reset_copies $net
+  } else {
+    lappend core_reset_n_copies $net
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [string match BUF* $master]} {
+      lappend pending [list [eco_net [$iterm getInst] Y] $positive]
+    } elseif {[$iterm isInputSignal] && [string match INV* $master] && !$positive} {
+      lappend pending [list [eco_net [$iterm getInst] Y] 1]
+    }
+  }
+}
+if {![llength $core_reset_copies]} {
+  eco_fail "no positive copy of the core reset"
+}
+
+proc eco_nearest {nets inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach net $nets {
+    lassign [eco_center [list $net]] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 
 set address {}
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -531,53 +585,51 @@ foreach b {0 1 2} {
 
 # snapshot at the first bin, on clk
 # first_accept arrives late, so it meets two gates of each snapshot in its
-# own cluster next to its driver: next = (first_accept | snap) &
-# (~first_accept | hold), stored as ~next by an OAI21. A spare buffer takes
+# own cluster next to its driver: next = ~reset & (first_accept | snap) &
+# (~first_accept | hold), stored as ~next by an OAI21 whose B input, an
+# AOI21, takes the core reset. A spare buffer takes
 # the six new loads off first_accept, whose slew with them directly on its
 # net cost the stream's own first-bin registers 20 ps (run hold_eco_2).
 set first_accept_copy [eco_gate buf first_accept_copy [dict create A $first_accept]]
 foreach b {0 1 2} {
-  set cluster [eco_cluster {sdfh oai21 nand2 inv} [eco_center [list $first_accept]]]
+  set cluster [eco_cluster {sdfh oai21 aoi21 inv} [eco_center [list $first_accept]]]
   set flop [eco_take $cluster sdfh]
   eco_connect $flop QN [lindex $snap_hold $b]
   set hold_n [eco_gate inv hold_${b}_n [dict create A [lindex $hold $b]] $cluster]
-  set take [eco_gate nand2 snap_hold_${b}_take [dict create A $first_accept_copy B $hold_n] $cluster]
+  set take [eco_gate aoi21 snap_hold_${b}_take [dict create A1 $first_accept_copy A2 $hold_n B [eco_nearest $core_reset_copies $flop]] $cluster]
   eco_connect $flop D [eco_gate oai21 snap_hold_${b}_next [dict create A1 $first_accept_copy A2 [lindex $snap_hold $b] B $take] $cluster]
   lappend made [list snap_hold_$b [$flop getName] $cluster]
 }
 
 # copy at the sweep's start, on clk
+# next = ~reset & (start ? snap : held), stored as ~next by a NAND2
 set sweep_start_n [eco_gate inv sweep_start_n [dict create A $sweep_start]]
 foreach b {0 1 2} {
-  set cluster [eco_cluster {sdfh ao22 inv} [eco_center [list $sweep_start $sweep_active_n]]]
+  set cluster [eco_cluster {sdfh ao22 nand2} [eco_center [list $sweep_start $sweep_active_n]]]
   set flop [eco_take $cluster sdfh]
   eco_connect $flop QN [lindex $sweep_hold $b]
   set mux [eco_gate ao22 sweep_hold_${b}_mux [dict create A1 $sweep_start A2 [lindex $snap_hold $b] B1 $sweep_start_n B2 [lindex $sweep_hold $b]] $cluster]
-  eco_connect $flop D [eco_gate inv sweep_hold_${b}_next [dict create A $mux] $cluster]
+  eco_connect $flop D [eco_gate nand2 sweep_hold_${b}_next [dict create A $mux B [eco_nearest $core_reset_n_copies $flop]] $cluster]
   lappend made [list sweep_hold_$b [$flop getName] $cluster]
 }
 
 # HOLD, on the register file's gated clock
 # next = ~reset & (write ? data : hold), stored as ~next
-set ctrl_write [eco_gate inv ctrl_write [dict create A $ctrl_write_n]]
+# A spare buffer next to the CTRL write enable carries it to the three
+# flops, each of which makes its own positive copy, so that the enable's
+# own net and the gates that drive it keep their slew.
+set ctrl_write_copy [eco_gate buf ctrl_write_copy [dict create A $ctrl_write_n]]
 foreach b {0 1 2} {
-  set cluster [eco_cluster {sdfh ao22 nand2} [eco_center [list $ctrl_write_n [lindex $write_data $b]]]]
+  set cluster [eco_cluster {sdfh ao22 nand2 inv} [eco_center [list $ctrl_write_n [lindex $write_data $b]]]]
   set flop [eco_take $cluster sdfh]
   eco_connect $flop QN [lindex $hold $b]
-  set mux [eco_gate ao22 hold_${b}_mux [dict create A1 $ctrl_write A2 [lindex $write_data $b] B1 $ctrl_write_n B2 [lindex $hold $b]] $cluster]
-  eco_connect $flop D [eco_gate nand2 hold_${b}_next [dict create A $axil_reset_n B $mux] $cluster]
+  set ctrl_write [eco_gate inv hold_${b}_write [dict create A $ctrl_write_copy] $cluster]
+  set mux [eco_gate ao22 hold_${b}_mux [dict create A1 $ctrl_write A2 [lindex $write_data $b] B1 $ctrl_write_copy B2 [lindex $hold $b]] $cluster]
+  set reset_n [eco_nearest $axil_reset_copies $flop]
+  eco_connect $flop D [eco_gate nand2 hold_${b}_next [dict create A $reset_n B $mux] $cluster]
 
   # the leaf of the register file's tree nearest the flop
-  lassign [$flop getLocation] x y
-  set leaf ""
-  foreach net $regfile_leaves {
-    lassign [eco_center [list $net]] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$leaf eq "" || $distance < $leaf_distance} {
-      set leaf $net
-      set leaf_distance $distance
-    }
-  }
+  set leaf [eco_nearest $regfile_leaves $flop]
   eco_connect $flop CLK $leaf
   lappend made [list hold_$b [$flop getName] $cluster]
 }
