@@ -429,14 +429,17 @@ apart from the timing views (``views/rutland_jdc_eco1_SS.lib`` and
 ``_FF.lib``) and the GDS. ``ID`` reads 0x4A444312, whose bits 7:4 give the
 metal revision.
 
-The change uses 73 of the 480 spare cells in 12 clusters. Nine spare flops
-hold the new registers: ``HOLD`` in clusters 11, 22 and 33, moved from
+The change uses 72 of the 480 spare cells in 12 clusters. Nine spare flops
+hold the new registers: ``HOLD`` in clusters 22, 33 and 11, moved from
 their ``clk`` leaves to the nearest leaves of the register file's gated
-``axil_clk`` tree, the first-bin sample ``snap_hold`` in clusters 23, 24 and
-12, and the sweep's copy ``sweep_hold`` in clusters 34, 25 and 16, both on
-their own ``clk`` leaves. Seven spare buffers and six XOR2s with one input
-tied low delay ``HOLD`` on its way to ``snap_hold``, because the register
-file's leaves arrive about 100 ps before the core's at FF.
+``axil_clk`` tree, the first-bin sample ``snap_hold`` in clusters 13, 23
+and 24, and the sweep's copy ``sweep_hold`` in clusters 12, 34 and 25, both
+on their own ``clk`` leaves. The core reset clears ``snap_hold`` and
+``sweep_hold``, and the register reset clears ``HOLD``. Five spare buffers
+and four XOR2s with one input tied low delay ``HOLD`` on its way to
+``snap_hold``, because the register file's leaves arrive about 100 ps before
+the core's at FF. Two more buffers carry ``first_accept`` and the ``CTRL``
+write enable to the new gates, so that those nets keep their slew.
 
 .. list-table::
    :header-rows: 1
@@ -445,11 +448,11 @@ file's leaves arrive about 100 ps before the core's at FF.
      - Used
      - Left
    * - ``INVx1_ASAP7_75t_R``
-     - 11
-     - 69
+     - 10
+     - 70
    * - ``BUFx2_ASAP7_75t_R``
-     - 8
-     - 32
+     - 7
+     - 33
    * - ``NAND2x1_ASAP7_75t_R``
      - 16
      - 64
@@ -457,11 +460,11 @@ file's leaves arrive about 100 ps before the core's at FF.
      - 8
      - 72
    * - ``XOR2x1_ASAP7_75t_R``
-     - 6
-     - 34
+     - 4
+     - 36
    * - ``AOI21x1_ASAP7_75t_R``
-     - 0
-     - 40
+     - 3
+     - 37
    * - ``OAI21x1_ASAP7_75t_R``
      - 3
      - 37
@@ -476,42 +479,31 @@ file's leaves arrive about 100 ps before the core's at FF.
    :header-rows: 1
 
    * - Cluster
-     - Used
+     - Cells, by their names in the ECO's log
    * - 11
-     - ``HOLD[2]``: flop, AO22, NAND2; a NAND2 of the read-back; a delay buffer
+     - hold_2 (SDFH), hold_2_mux (AO22), hold_2_next (NAND2), hold_2_write (INV)
    * - 12
-     - ``snap_hold[2]``: flop, OAI21, NAND2, inverter; two NOR2 and a NAND2
-       of the read address decode; the AO22 of read data bit 4; two delay
-       cells
+     - read_low_0134_n (NAND2), read_low_34 (NOR2), read_low_56 (NOR2), snap_hold_0_delay_2 (BUF), sweep_hold_0 (SDFH), sweep_hold_0_mux (AO22), sweep_hold_0_next (NAND2)
    * - 13
-     - the NOR2 of the bypass term for sub-band 2; weight store 1's write
-       AO22; the kill NAND2 of stores 0 and 1; the buffer that carries
-       ``first_accept`` to the snapshots; the inverter of the ``CTRL`` write
-       enable and a NOR2 of the read address decode
+     - first_accept_copy (BUF), hold_0_n (INV), read_low_01 (NOR2), snap_hold_0 (SDFH), snap_hold_0_delay_0 (XOR2), snap_hold_0_next (OAI21), snap_hold_0_take (AOI21), store_0_keep (NAND2), store_1_keep (NAND2), store_1_write (AO22), stream_read_2 (NOR2)
    * - 14
-     - two NOR2 and a NAND2 of the bypass term; the NAND2 of the first
-       capture and the inverter of ``sweep_hold[0]``; weight store 0's write
-       AO22; the inverter of ``sweep_active``; a delay cell
+     - first_capture_bypass (NAND2), snap_hold_0_delay_1 (BUF), store_0_write (AO22), stream_read_0 (NOR2), stream_read_1 (NOR2), subband_2_n (NAND2), sweep_active (INV), sweep_hold_0_n (INV)
    * - 15
-     - weight store 2's write AO22 and its kill NAND2; a NAND2 of the first
-       capture; the inverter of the sweep's start
-   * - 16
-     - ``sweep_hold[2]``: flop, AO22, inverter
+     - first_capture_ready (NAND2), store_2_keep (NAND2), store_2_write (AO22), sweep_start_n (INV)
    * - 22
-     - ``HOLD[0]``: flop, AO22, NAND2; three gates of the read address
-       decode; a delay buffer
+     - hold_0 (SDFH), hold_0_mux (AO22), hold_0_next (NAND2), hold_0_write (INV), read_fire_7 (NOR2), read_id_or_ctrl (NOR2), read_low_567_n (NAND2)
    * - 23
-     - ``snap_hold[0]``: flop, OAI21, NAND2, inverter; the read strobe's
-       NAND2 and inverter; the AO22 of read data bit 2; two delay cells
+     - ctrl_write_copy (BUF), hold_1_n (INV), read_bit_4 (NAND2), read_ctrl (INV), read_ctrl_n (NAND2), read_data_2 (AO22), snap_hold_1 (SDFH), snap_hold_1_delay_0 (XOR2), snap_hold_1_next (OAI21), snap_hold_1_take (AOI21)
    * - 24
-     - ``snap_hold[1]``: flop, OAI21, NAND2, inverter; the AO22 of read data
-       bit 3; two delay cells
+     - hold_2_n (INV), read_data_3 (AO22), snap_hold_1_delay_1 (XOR2), snap_hold_1_delay_2 (BUF), snap_hold_2 (SDFH), snap_hold_2_next (OAI21), snap_hold_2_take (AOI21)
    * - 25
-     - ``sweep_hold[1]``: flop, AO22, inverter; a delay cell
+     - sweep_hold_2 (SDFH), sweep_hold_2_mux (AO22), sweep_hold_2_next (NAND2)
+   * - 32
+     - read_data_4 (AO22)
    * - 33
-     - ``HOLD[1]``: flop, AO22, NAND2; a delay buffer
+     - hold_1 (SDFH), hold_1_mux (AO22), hold_1_next (NAND2), hold_1_write (INV), snap_hold_1_delay_3 (BUF)
    * - 34
-     - ``sweep_hold[0]``: flop, AO22, inverter; two delay cells
+     - snap_hold_2_delay_0 (BUF), snap_hold_2_delay_1 (XOR2), sweep_hold_1 (SDFH), sweep_hold_1_mux (AO22), sweep_hold_1_next (NAND2)
 
 The nine new flops keep ``SE`` and ``SI`` on their clusters' tie cells and
 stand on no scan chain, so in shift mode they take their functional ``D``
