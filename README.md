@@ -8,7 +8,9 @@ one set for each group of 16 bins. It is a flat hard macro on ASAP7 at
 1.0 GHz with two taps per reference and six `fakeram_256x128` stores, each
 clocked only in the cycles that access it, placed four times on the chip.
 The 256-bit DAC sample bus of the four legs crosses it from north to south,
-so the copies stack and pass the bus straight on.
+so the copies stack and pass the bus straight on. Since release 1.2 the
+node's software can hold the weights of any 192 MHz sub-band while the
+others keep adapting (`CTRL.HOLD`).
 
 ![Layout of run eighth_pass](doc/images/layout.png)
 
@@ -16,7 +18,23 @@ The picture shows the routed layout of run `eighth_pass` (release 1.1),
 made by `make picture` with fill cells hidden: the six store macros in one
 row on the south edge, mirrored about the centre channel of the update
 sequencer, the pin channels between the pairs, and the datapath in the band
-above them.
+above them. Release 1.2 changes only wires and the use of spare cells that
+stand where the picture shows them.
+
+**Release 1.2** adds `HOLD` (`CTRL` bits 4:2), which holds the weights of
+any of the three sub-bands while the others keep adapting, and reads the
+metal revision 1 in `ID` bits 7:4. It is a metal-only change on release
+1.1's routed database: `flow/rutland_jdc/eco_hold.tcl` finds «SPARES» of
+the 480 spare cells and the points of the change by query, rewires them and
+routes again only the nets that changed, with no cell added, removed, moved
+or resized. The change to the RTL, the interface specification, the model,
+the cases and the testbench is kept as patches in `eco/`, which `make`
+applies to a copy, and release 1.1 still builds from its own sources. Run
+`hold_eco_4` made it (`make eco1` at commit «ECOCOMMIT» in the clone of run
+`eighth_pass`). `make signoff` at commit «SIGNCOMMIT» in that clone gave
+«VERDICT11» and «VERDICT12», with every project step of both passing
+(«SIGNNOTE»). The recorded figures are in commit «RECCOMMIT», the release
+commit, on which `signoff run --release` gave «REL11» and «REL12».
 
 **Release 1.1** lowers the workload's power from 60.6 to 45.1 mW (goal
 46.0 mW) with the outline, pins, function and every sign-off target of release 1.0
@@ -30,7 +48,31 @@ gave `SIGNOFF PASS rutland_jdc: 30 passed` on the same database. Open: the plan'
 measured) and the count of hold buffers before input registers (review items
 R1 and R5), and mutant 110 (see Open items).
 
-## Targets and results
+## Release 1.2 targets and results
+
+Every figure is from run `hold_eco_4` (`runs/hold_eco_4.rst`), `make
+signoff` at commit «SIGNCOMMIT» on its database, unless a row names another
+run. The configuration is `signoff/rutland_jdc_eco1.toml`, with the same
+locked limits as release 1.1.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Function | `HOLD` as the interface specification gives it, bit-exact against the model | «FUNC» |
+| Equivalence | the final netlist equal to the resynthesized patched RTL, and to that RTL | pass and pass |
+| Metal only | no cell added, removed, moved or resized | 0, 0, 0 and 0; «NETS» nets rerouted; ports, base layers, pins, pin order and outline unchanged, and the clock tree but for the clock pins of the three `HOLD` flops |
+| Setup | not negative at SS (release 1.1: +10.26 ps) | «SETUP» |
+| Hold | at least +6 ps at FF on every path, ports included (plan) | «HOLD» |
+| Power | at most 46.0 mW on the same workload | «POWER» |
+| Static IR drop | 3% at the committed bumps and at the worst grid position | «IR» |
+| Vt mix | SLVT at most 28% of cells | «SLVT» |
+| Views | LEF and pin order equal to release 1.1's | equal byte for byte; Liberty at SS and FF in `views/rutland_jdc_eco1_SS.lib` and `_FF.lib` |
+| Spares | (review item R4) | 72 used in 12 clusters, 408 left of every kind (integration notes) |
+| Scan | every chain shifts | «SCAN» |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | «COVMUT» |
+
+## Release 1.1
+
+### Targets and results
 
 Every figure is from run `eighth_pass` (`runs/eighth_pass.rst`): the flow
 on a clone of commit b918a5b from an empty build folder, and `make signoff
@@ -64,7 +106,7 @@ which changed none of the flow's inputs, unless a row names another run.
 | Hold buffers | (review item R5) | 3,877: input ports 1,980, SRAM 815, functional 479, scan 329, mixed 274 (`hold_buffers.tcl`) |
 | CI | `.ci/run` on a clean clone, empty HOME | passed at commit ece405f on 8 threads in 1,159 s (19 min); at dc44c60 on 4 threads in 1,396 s |
 
-### Release run
+#### Release run
 
 Release 1.1 is commit 6e3e0b7. `signoff run signoff/rutland_jdc.toml
 --release -j 8` on the `eighth_pass` database in the same clone at that
@@ -119,6 +161,24 @@ the RTL and on the synthesized and final netlists (runs `mutants_held` and
 
 `runs/runs.csv` holds the table of runs and `runs/signoff.csv` the figures of
 the recorded sign-off run.
+
+## Closed in release 1.2
+
+- `HOLD`: each sub-band's weights can be held over a sweep while its
+  gradients are cleared and the other sub-bands adapt, read back in `CTRL`
+  bits 4:2, with the metal revision in `ID` (interface specification,
+  sections Registers and Update sweep). The change was reviewed against its
+  requirement text before the layout was changed (design review, items H1
+  and H2), and `+test=hold` covers it on the RTL and both netlists.
+- R6, a functional ECO: `flow/rutland_jdc/eco_hold.tcl` makes the change
+  from spare cells on release 1.1's routed database, finds the spares and
+  the points of the change by query, and routes only the nets that changed;
+  `signoff/rutland_jdc_eco1.toml` holds it to the same limits with a
+  `[frozen]` table and goals of no cell added, removed, moved or resized.
+  Three routed forms came before it (runs `hold_eco_1` to `hold_eco_3`).
+- CI applies the patches in `eco/` to a copy, fails when one does not
+  apply, and runs the release 1.2 configuration's lock, design, bench,
+  coverage and mutants beside the rest.
 
 ## Closed in release 1.1
 
@@ -196,6 +256,14 @@ the recorded sign-off run.
 - Two scan-in port paths hold +0.28 ps in the ECO's own view, which leaves
   the scan enable free, with no cell left to slow; sign-off reads +6.90 ps
   or better on every path.
+- The nine flops of the `HOLD` change stand on no scan chain (`signoff/pending`,
+  `hold_flops_off_chain`): a metal-only change cannot stitch them without
+  moving chain ends. In shift they capture their functional `D`.
+- The gates that keep a held sub-band's same-word read off the bypass sit on
+  a merge that no run reaches (item W2); the equivalence checks prove them
+  equal to the RTL, and no simulation shows them working.
+- An ECO's detailed route revisits the whole block however small the
+  change: 47 minutes on 8 threads for 72 cells in run `hold_eco_3`.
 - Weaknesses listed in the verification plan.
 
 ## Documents
