@@ -24,17 +24,17 @@ stand where the picture shows them.
 **Release 1.2** adds `HOLD` (`CTRL` bits 4:2), which holds the weights of
 any of the three sub-bands while the others keep adapting, and reads the
 metal revision 1 in `ID` bits 7:4. It is a metal-only change on release
-1.1's routed database: `flow/rutland_jdc/eco_hold.tcl` finds «SPARES» of
+1.1's routed database: `flow/rutland_jdc/eco_hold.tcl` finds (pending) of
 the 480 spare cells and the points of the change by query, rewires them and
 routes again only the nets that changed, with no cell added, removed, moved
 or resized. The change to the RTL, the interface specification, the model,
 the cases and the testbench is kept as patches in `eco/`, which `make`
 applies to a copy, and release 1.1 still builds from its own sources. Run
-`hold_eco_4` made it (`make eco1` at commit «ECOCOMMIT» in the clone of run
-`eighth_pass`). `make signoff` at commit «SIGNCOMMIT» in that clone gave
-«VERDICT11» and «VERDICT12», with every project step of both passing
-(«SIGNNOTE»). The recorded figures are in commit «RECCOMMIT», the release
-commit, on which `signoff run --release` gave «REL11» and «REL12».
+`hold_eco_4` made it (`make eco1` at commit (pending) in the clone of run
+`eighth_pass`). `make signoff` at commit (pending) in that clone gave
+(pending) and (pending), with every project step of both passing
+((pending)). The recorded figures are in commit (pending), the release
+commit, on which `signoff run --release` gave (pending) and (pending).
 
 **Release 1.1** lowers the workload's power from 60.6 to 45.1 mW (goal
 46.0 mW) with the outline, pins, function and every sign-off target of release 1.0
@@ -51,24 +51,24 @@ R1 and R5), and mutant 110 (see Open items).
 ## Release 1.2 targets and results
 
 Every figure is from run `hold_eco_4` (`runs/hold_eco_4.rst`), `make
-signoff` at commit «SIGNCOMMIT» on its database, unless a row names another
+signoff` at commit (pending) on its database, unless a row names another
 run. The configuration is `signoff/rutland_jdc_eco1.toml`, with the same
 locked limits as release 1.1.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Function | `HOLD` as the interface specification gives it, bit-exact against the model | «FUNC» |
+| Function | `HOLD` as the interface specification gives it, bit-exact against the model | (pending) |
 | Equivalence | the final netlist equal to the resynthesized patched RTL, and to that RTL | pass and pass |
-| Metal only | no cell added, removed, moved or resized | 0, 0, 0 and 0; «NETS» nets rerouted; ports, base layers, pins, pin order and outline unchanged, and the clock tree but for the clock pins of the three `HOLD` flops |
-| Setup | not negative at SS (release 1.1: +10.26 ps) | «SETUP» |
-| Hold | at least +6 ps at FF on every path, ports included (plan) | «HOLD» |
-| Power | at most 46.0 mW on the same workload | «POWER» |
-| Static IR drop | 3% at the committed bumps and at the worst grid position | «IR» |
-| Vt mix | SLVT at most 28% of cells | «SLVT» |
+| Metal only | no cell added, removed, moved or resized | 0, 0, 0 and 0; (pending) nets rerouted; ports, base layers, pins, pin order and outline unchanged, and the clock tree but for the clock pins of the three `HOLD` flops |
+| Setup | not negative at SS (release 1.1: +10.26 ps) | (pending) |
+| Hold | at least +6 ps at FF on every path, ports included (plan) | (pending) |
+| Power | at most 46.0 mW on the same workload | (pending) |
+| Static IR drop | 3% at the committed bumps and at the worst grid position | (pending) |
+| Vt mix | SLVT at most 28% of cells | (pending) |
 | Views | LEF and pin order equal to release 1.1's | equal byte for byte; Liberty at SS and FF in `views/rutland_jdc_eco1_SS.lib` and `_FF.lib` |
 | Spares | (review item R4) | 72 used in 12 clusters, 408 left of every kind (integration notes) |
-| Scan | every chain shifts | «SCAN» |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | «COVMUT» |
+| Scan | every chain shifts | (pending) |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | (pending) |
 
 ## Release 1.1
 
