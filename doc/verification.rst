@@ -430,21 +430,24 @@ of it in which one used flop's clock pin was moved to its tie net.
 .. list-table::
    :header-rows: 1
 
-   * - Check (``rutland_jdc_eco1``, patched RTL)
+   * - Check (``rutland_jdc_eco1``, patched RTL, ``--only
+       lock,design,bench,coverage,mutants`` at commit 49ac4d2)
      - Result
    * - Every run of the bench
-     - 12 of 12 pass (``--only lock,design,bench`` at commit 4b4b133)
+     - 12 of 12 pass
    * - Line and branch coverage
-     - 100% of 537 lines and 233 branches
+     - 100% of 543 lines and 237 branches
    * - Mutants
-     - 30 of 30 caught, and 20 of 20 in control logic; the draw holds no
-       mutant on a line that the patch adds
+     - 30 of 30 caught, and 20 of 20 in control logic (one more proved
+       equivalent); the draw holds no mutant on a line that the patch adds
    * - Model self-checks (patched copy)
      - 30 tests pass, seven of them on ``HOLD``; they failed nine times and
        erred once on release 1.1's model
-   * - Equivalence of the ECO's netlist with the resynthesized patched RTL
-     - pass, 6 of 6 items (run ``hold_eco_1``, and the change alone before
-       routing at commit 6ea5bdc)
+   * - Equivalence of the ECO's netlist with the resynthesized patched RTL,
+       and with the patched RTL
+     - both pass, 6 of 6 items each, on the change alone before routing at
+       commit 49ac4d2; the RTL check found no partner for the snapshot
+       flops of run ``hold_eco_3``, which had no reset
 
 Weaknesses
 ----------
