@@ -305,11 +305,12 @@ when a patch does not apply), runs the patched model's self-checks, and runs
 `signoff run signoff/rutland_jdc_eco1.toml --only
 lock,design,bench,coverage,mutants` on the copy. The bench, coverage, mutant
 and store read runs of both releases go beside the flow in two groups of
-three eighths of its threads. `.ci/run` calls it. On a clean clone at commit
-6ea5bdc with an empty HOME and environment and `NUM_CORES=4`, beside an 8-thread
-ECO run on the same machine, `.ci/run` passed all nine steps; the flow
-through detailed placement took 1,105 s and the early run 130 s, and each
-side group (616 s and 43 s; 32 s, 1 s and 600 s) finished within them.
+three eighths of its threads. `.ci/run` calls it. On a clean clone at commit b1c7d04 with an empty HOME
+and environment and `NUM_CORES=4`, beside an 8-thread routing run on the
+same machine, `.ci/run` passed all nine steps: the flow through detailed
+placement took 1,328 s and the early run 108 s, and the side groups
+(771 s and 40 s; 32 s, 2 s and 760 s) finished within them. At 6ea5bdc it
+had passed the same way with the flow in 1,105 s.
 At commit ece405f, before the release 1.2 group, it passed in 1,159 s on its
 default 8 threads.
 
