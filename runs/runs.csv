@@ -63,3 +63,4 @@ hold_eco_1,96d0c87,2,ECO,53555,,,-53.82,,-38.32,,0,"release 1.2 HOLD from 58 spa
 hold_eco_2,6ea5bdc,2,ECO,53555,,,-9.82,-9.82,2.58,,0,"72 spares, 121 nets; ECO view: spare paths +43.3 ps setup at SS, +37.1 ps hold at FF; first_accept's new loads left last_channel[0] at -9.8 ps (+69.8 in release 1.1); 2.58 ps hold on axil_rst_n in shift mode (untouched port path)"
 hold_eco_3,3df81a6,2,ECO,53555,,,9.63,0,2.54,,0,"73 spares, 122 nets, routed on the first try; ECO view: spare paths +35.3 ps setup at SS, +36.7 ps hold at FF; 2.54 ps hold on the untouched axil_rst_n port path in shift mode"
 hold_eco_3,e0253bd,2,sign-off,53555,6917.1,56.8,9.63,0,6.84,0,0,"SIGNOFF FAIL, 28 passed; rtl: no partner for the six snap_hold and sweep_hold spares; electrical: 340.7 ps slew on the register reset and CTRL write enable nets; power 45.139 mW; 218 nets rerouted, no cell added, removed, moved or resized"
+hold_eco_4,49ac4d2,2,ECO,53555,,,9.94,0,2.58,,0,"release 1.2 layout: 72 spares, 127 nets, routed on the first try; ECO view: spare paths +38.7 ps setup at SS, +36.7 ps hold at FF; 2.58 ps hold on the untouched axil_rst_n port path in shift mode"
