@@ -39,3 +39,53 @@ sub-band 2) and the worst hold at FF +36.7 ps (``HOLD`` to
 ``snap_hold[2]``). The block's worst setup is on the bypass select from
 ``r1_group``, and the +2.58 ps of hold in shift mode on the ``axil_rst_n``
 port path, neither of which the change touches (run ``hold_eco_3``).
+
+Sign-off
+--------
+
+``make signoff-rutland_jdc_eco1 NUM_CORES=12 SIGNOFF_ARGS=--record`` at
+commit 4d00514 in the same clone, with the views of this run committed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rutland_jdc_eco1 (not signed off): 29 passed; failed: electrical
+   fail slew/func/SS: 4 pins over; worst spare_12_ao22_1/B1 0.326 ns (at most 0.32), spare_34_ao22_1/B1 0.3258 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ``hold_eco_4``
+   * - setup at SS
+     - +10.26 ps
+     - +9.94 ps
+   * - hold at FF, every path
+     - +6.90 ps
+     - +6.32 ps
+   * - power on the workload at TT
+     - 45.141 mW
+     - 45.137 mW
+   * - IR drop at the committed bumps
+     - 1.27%
+     - 1.28%
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted
+     -
+     - 215
+   * - clock skew, port skew, clock slew
+     - 72.9 ps, 33.7 ps, 43.6 ps
+     - 73.9 ps, 33.4 ps, 44.0 ps
+
+The equivalence check against the resynthesized patched RTL and the RTL
+check both pass, the bench passes on both netlists (24 of 24), and the
+frozen layout, DRC, LVS, IR, power, the goals (no cell added, removed,
+moved or resized, 46.0 mW) and every timing item pass. The one failure is
+the net from the spare inverter of ``start`` to the ``B1`` pins of the
+three ``sweep_hold`` AO22s in clusters 12, 34 and 25, 25 to 40 um apart:
+326.0 ps of slew at SS on four pins against 320 ps. The fix is the one made
+for the ``CTRL`` write enable after run ``hold_eco_3``, a spare buffer next
+to ``start`` and an inverter in each multiplexer's cluster, and it needs
+another ECO route of about an hour. The item stands in ``signoff/pending``.
