@@ -22,19 +22,27 @@ above them. Release 1.2 changes only wires and the use of spare cells that
 stand where the picture shows them.
 
 **Release 1.2** adds `HOLD` (`CTRL` bits 4:2), which holds the weights of
-any of the three sub-bands while the others keep adapting, and reads the
-metal revision 1 in `ID` bits 7:4. It is a metal-only change on release
-1.1's routed database: `flow/rutland_jdc/eco_hold.tcl` finds (pending) of
+any of the three sub-bands over a sweep while the others keep adapting, and
+reads the metal revision 1 in `ID` bits 7:4. It is a metal-only change on
+release 1.1's routed database: `flow/rutland_jdc/eco_hold.tcl` finds 72 of
 the 480 spare cells and the points of the change by query, rewires them and
 routes again only the nets that changed, with no cell added, removed, moved
 or resized. The change to the RTL, the interface specification, the model,
 the cases and the testbench is kept as patches in `eco/`, which `make`
 applies to a copy, and release 1.1 still builds from its own sources. Run
-`hold_eco_4` made it (`make eco1` at commit (pending) in the clone of run
-`eighth_pass`). `make signoff` at commit (pending) in that clone gave
-(pending) and (pending), with every project step of both passing
-((pending)). The recorded figures are in commit (pending), the release
-commit, on which `signoff run --release` gave (pending) and (pending).
+`hold_eco_4` made it (`make eco1` at commit 49ac4d2 in the clone of run
+`eighth_pass`), the fourth routed form (runs `hold_eco_1` to `hold_eco_3`).
+**Release 1.2 is not signed off**: `make signoff-rutland_jdc_eco1
+NUM_CORES=12 SIGNOFF_ARGS=--record` at commit 4d00514 gave `SIGNOFF FAIL
+rutland_jdc_eco1: 29 passed; failed: electrical`, on four pins of one net
+at 326 ps of slew against 320 ps at SS (the inverter that gives `~start` to
+the three `sweep_hold` multiplexers), which stands in `signoff/pending`
+with its fix. Release 1.1's half, `make signoff-rutland_jdc NUM_CORES=6
+SIGNOFF_ARGS=--record` at commit 3df81a6 in the same clone, gave `SIGNOFF
+PASS rutland_jdc: 29 passed` with every project step passing and its
+recorded figures unchanged, and `signoff run signoff/rutland_jdc.toml
+--release` at commit f23731f gave `SIGNOFF PASS rutland_jdc: 30 passed`.
+Release 1.2's recorded figures are in commit 97c010a.
 
 **Release 1.1** lowers the workload's power from 60.6 to 45.1 mW (goal
 46.0 mW) with the outline, pins, function and every sign-off target of release 1.0
@@ -50,25 +58,26 @@ R1 and R5), and mutant 110 (see Open items).
 
 ## Release 1.2 targets and results
 
-Every figure is from run `hold_eco_4` (`runs/hold_eco_4.rst`), `make
-signoff` at commit (pending) on its database, unless a row names another
-run. The configuration is `signoff/rutland_jdc_eco1.toml`, with the same
+Every figure is from run `hold_eco_4` (`runs/hold_eco_4.rst`) and `make
+signoff-rutland_jdc_eco1` at commit 4d00514 on its database, unless a row
+names another run. The configuration is `signoff/rutland_jdc_eco1.toml`, with the same
 locked limits as release 1.1.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Function | `HOLD` as the interface specification gives it, bit-exact against the model | (pending) |
+| Function | `HOLD` as the interface specification gives it, bit-exact against the model | 12 of 12 runs on the patched RTL, `+test=hold` among them; 24 of 24 on the synthesized and final netlists |
 | Equivalence | the final netlist equal to the resynthesized patched RTL, and to that RTL | pass and pass |
-| Metal only | no cell added, removed, moved or resized | 0, 0, 0 and 0; (pending) nets rerouted; ports, base layers, pins, pin order and outline unchanged, and the clock tree but for the clock pins of the three `HOLD` flops |
-| Setup | not negative at SS (release 1.1: +10.26 ps) | (pending) |
-| Hold | at least +6 ps at FF on every path, ports included (plan) | (pending) |
-| Power | at most 46.0 mW on the same workload | (pending) |
+| Metal only | no cell added, removed, moved or resized | 0, 0, 0 and 0; 215 nets rerouted; ports, base layers, pins, pin order and outline unchanged, and the clock tree but for the clock pins of the three `HOLD` flops |
+| Setup | not negative at SS (release 1.1: +10.26 ps) | +9.94 ps; +38.7 ps or more on paths through the spares (ECO view) |
+| Hold | at least +6 ps at FF on every path, ports included (plan) | +6.32 ps; +36.7 ps or more through the spares (ECO view) |
+| Power | at most 46.0 mW on the same workload | 45.14 mW (release 1.1: 45.14) |
+| Slew | 320 ps at SS | 326.0 ps on four pins of one net, `~start` to the `sweep_hold` multiplexers (Open items) |
 | Static IR drop | 3% at the committed bumps and at the worst grid position | (pending) |
 | Vt mix | SLVT at most 28% of cells | (pending) |
 | Views | LEF and pin order equal to release 1.1's | equal byte for byte; Liberty at SS and FF in `views/rutland_jdc_eco1_SS.lib` and `_FF.lib` |
 | Spares | (review item R4) | 72 used in 12 clusters, 408 left of every kind (integration notes) |
 | Scan | every chain shifts | (pending) |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | (pending) |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of 543 lines and 237 branches; 100% and 100% |
 
 ## Release 1.1
 
@@ -235,6 +244,13 @@ the recorded sign-off run.
 
 ## Open items
 
+- Release 1.2 is not signed off: one net of the `HOLD` change, from the
+  spare inverter of `start` to the three `sweep_hold` multiplexers 25 to
+  40 um apart, reaches 326.0 ps of slew at SS on four pins against 320 ps
+  (`signoff/pending`, run `hold_eco_4`). The fix is the one made for the
+  `CTRL` write enable after run `hold_eco_3` (a spare buffer next to
+  `start`, an inverter in each multiplexer's cluster) and needs another
+  ECO route, about an hour, and the sign-off runs after it.
 - R1, port skew: 33.7 ps at sign-off in run `eighth_pass`, over the plan's
   30 ps (sign-off's 50 ps passes). The sample bus's south leaves, where
   chain 0 ends, come out of the tree about 34 ps after the mean with no
