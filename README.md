@@ -42,7 +42,11 @@ SIGNOFF_ARGS=--record` at commit 3df81a6 in the same clone, gave `SIGNOFF
 PASS rutland_jdc: 29 passed` with every project step passing and its
 recorded figures unchanged, and `signoff run signoff/rutland_jdc.toml
 --release` at commit f23731f gave `SIGNOFF PASS rutland_jdc: 30 passed`.
-Release 1.2's recorded figures are in commit 97c010a.
+Every project step of release 1.2's half passed (hand-off views, four-leg
+placement, flat timing of four copies, scan shift, reset X check, store
+read check, floorplan and spare check, path and clock reports, hold-buffer
+count, IR at the worst bump position) but the sign-off run itself. Release
+1.2's recorded figures are in commit 97c010a.
 
 **Release 1.1** lowers the workload's power from 60.6 to 45.1 mW (goal
 46.0 mW) with the outline, pins, function and every sign-off target of release 1.0
@@ -72,11 +76,11 @@ locked limits as release 1.1.
 | Hold | at least +6 ps at FF on every path, ports included (plan) | +6.32 ps; +36.7 ps or more through the spares (ECO view) |
 | Power | at most 46.0 mW on the same workload | 45.14 mW (release 1.1: 45.14) |
 | Slew | 320 ps at SS | 326.0 ps on four pins of one net, `~start` to the `sweep_hold` multiplexers (Open items) |
-| Static IR drop | 3% at the committed bumps and at the worst grid position | (pending) |
-| Vt mix | SLVT at most 28% of cells | (pending) |
+| Static IR drop | 3% at the committed bumps and at the worst grid position | 1.28% at the committed bumps; 1.53% at the worst grid position (`ir_worst.sh`) |
+| Vt mix | SLVT at most 28% of cells | 12.4% of 57,928 cells, as release 1.1 (`check_floorplan.tcl`) |
 | Views | LEF and pin order equal to release 1.1's | equal byte for byte; Liberty at SS and FF in `views/rutland_jdc_eco1_SS.lib` and `_FF.lib` |
 | Spares | (review item R4) | 72 used in 12 clusters, 408 left of every kind (integration notes) |
-| Scan | every chain shifts | (pending) |
+| Scan | every chain shifts | all 24 chains shift in `scan_shift.sh` on the ECO's netlist; the nine new flops stand on no chain (Open items) |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of 543 lines and 237 branches; 100% and 100% |
 
 ## Release 1.1
