@@ -449,6 +449,12 @@ of it in which one used flop's clock pin was moved to its tie net.
        commit 49ac4d2; the RTL check found no partner for the snapshot
        flops of run ``hold_eco_3``, which had no reset
 
+In run ``hold_eco_4`` (``make signoff-rutland_jdc_eco1`` at commit 4d00514)
+the twelve runs passed on the resynthesized and the ECO's final netlists
+(gatesim 24 of 24), the equivalence and RTL checks passed, the scan shift
+simulation passed on all 24 chains of the ECO's netlist, and the four-state
+reset simulation and ``sram_read_check.sh`` passed on the patched RTL.
+
 Weaknesses
 ----------
 
