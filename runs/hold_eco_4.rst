@@ -89,3 +89,9 @@ three ``sweep_hold`` AO22s in clusters 12, 34 and 25, 25 to 40 um apart:
 for the ``CTRL`` write enable after run ``hold_eco_3``, a spare buffer next
 to ``start`` and an inverter in each multiplexer's cluster, and it needs
 another ECO route of about an hour. The item stands in ``signoff/pending``.
+
+The recorded figures are in commit 97c010a. ``signoff run
+signoff/rutland_jdc_eco1.toml --release -j 8`` on the same database at that
+commit gave ``SIGNOFF FAIL rutland_jdc_eco1: 30 passed; failed:
+electrical``, the record check passing all 17 figures, and every other step
+of ``make signoff-rutland_jdc_eco1`` passed.

@@ -46,7 +46,10 @@ Every project step of release 1.2's half passed (hand-off views, four-leg
 placement, flat timing of four copies, scan shift, reset X check, store
 read check, floorplan and spare check, path and clock reports, hold-buffer
 count, IR at the worst bump position) but the sign-off run itself. Release
-1.2's recorded figures are in commit 97c010a.
+1.2's recorded figures are in commit 97c010a, on which `signoff run
+signoff/rutland_jdc_eco1.toml --release` gave `SIGNOFF FAIL rutland_jdc_eco1:
+30 passed; failed: electrical`, with the record check passing all 17
+figures; a release allows no open item.
 
 **Release 1.1** lowers the workload's power from 60.6 to 45.1 mW (goal
 46.0 mW) with the outline, pins, function and every sign-off target of release 1.0
