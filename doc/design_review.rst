@@ -383,8 +383,8 @@ release 1.2.
        changed (incremental global route, detailed route with the DRT-1231
        rerun), as a stage of its own (``make eco1``) with its own sign-off
        configuration. Release 1.2's ``HOLD`` is made so.
-     - runs ``hold_eco_1`` to ``hold_eco_3``, sign-off of
-       ``rutland_jdc_eco1``
+     - runs ``hold_eco_1`` to ``hold_eco_4``, sign-off of
+       ``rutland_jdc_eco1`` (not signed off, one net over the slew limit)
 
 Review of the HOLD change
 -------------------------

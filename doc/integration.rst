@@ -427,7 +427,11 @@ where it stood, and the abstract, the pins and their order are release
 1.1's, so a chip built on release 1.1's views takes release 1.2 unchanged
 apart from the timing views (``views/rutland_jdc_eco1_SS.lib`` and
 ``_FF.lib``) and the GDS. ``ID`` reads 0x4A444312, whose bits 7:4 give the
-metal revision.
+metal revision. In run ``hold_eco_4`` it holds +9.94 ps of setup at SS and
++6.32 ps of hold at FF on every path, draws 45.14 mW on the workload, and
+is not signed off: one net of the change, from the spare inverter of the
+sweep's start to the three ``sweep_hold`` multiplexers, reaches 326 ps of
+slew at SS against 320 ps.
 
 The change uses 72 of the 480 spare cells in 12 clusters. Nine spare flops
 hold the new registers: ``HOLD`` in clusters 22, 33 and 11, moved from
