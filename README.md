@@ -328,9 +328,12 @@ when a patch does not apply), runs the patched model's self-checks, and runs
 `signoff run signoff/rutland_jdc_eco1.toml --only
 lock,design,bench,coverage,mutants` on the copy. The bench, coverage, mutant
 and store read runs of both releases go beside the flow in two groups of
-three eighths of its threads. `.ci/run` calls it. On a clean clone at commit b1c7d04 with an empty HOME
-and environment and `NUM_CORES=4`, beside an 8-thread routing run on the
-same machine, `.ci/run` passed all nine steps: the flow through detailed
+three eighths of its threads. `.ci/run` calls it. On a clean clone at commit f4c068d with an empty HOME
+and environment, on its default 8 threads, `.ci/run` passed all nine steps
+in 1,227 s (20.5 min, just over the 20-minute aim; the flow through detailed
+placement took 1,136 s and the early run 73 s, the side groups 381 s and
+344 s beside them). At commit b1c7d04 with `NUM_CORES=4`, beside an 8-thread
+routing run on the same machine, it passed all nine steps: the flow through detailed
 placement took 1,328 s and the early run 108 s, and the side groups
 (771 s and 40 s; 32 s, 2 s and 760 s) finished within them. At 6ea5bdc it
 had passed the same way with the flow in 1,105 s.
