@@ -140,3 +140,14 @@ at commit 6e3e0b7, on the same database, in 1,143 s::
     SIGNOFF PASS rutland_jdc: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Release 1.1 is commit 6e3e0b7.
+
+Sign-off again beside release 1.2
+---------------------------------
+
+In the same clone, ``make signoff-rutland_jdc NUM_CORES=6
+SIGNOFF_ARGS=--record`` at commit 3df81a6 gave ``SIGNOFF PASS rutland_jdc:
+29 passed`` with every project step passing and ``runs/signoff.csv``
+unchanged, and ``signoff run signoff/rutland_jdc.toml --release`` at commit
+f23731f gave ``SIGNOFF PASS rutland_jdc: 30 passed``, the record check
+passing all 17 figures. The database is this run's; no release 1.1 stage
+ran again.

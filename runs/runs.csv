@@ -66,3 +66,5 @@ hold_eco_3,e0253bd,2,sign-off,53555,6917.1,56.8,9.63,0,6.84,0,0,"SIGNOFF FAIL, 2
 hold_eco_4,49ac4d2,2,ECO,53555,,,9.94,0,2.58,,0,"release 1.2 layout: 72 spares, 127 nets, routed on the first try; ECO view: spare paths +38.7 ps setup at SS, +36.7 ps hold at FF; 2.58 ps hold on the untouched axil_rst_n port path in shift mode"
 hold_eco_4,4d00514,2,sign-off,53555,6917.1,56.8,9.94,0,6.32,0,0,"SIGNOFF FAIL, 29 passed; electrical: 326.0 ps slew on 4 pins (~start to the sweep_hold multiplexers), in signoff/pending; rtl and equiv pass; power 45.137 mW; 215 nets rerouted, no cell added, removed, moved or resized"
 hold_eco_4,97c010a,2,release,53555,6917.1,56.8,9.94,0,6.32,0,0,"signoff run --release: SIGNOFF FAIL, 30 passed incl. record (17 figures); electrical open (326.0 ps slew on 4 pins); release 1.2 not signed off"
+eighth_pass,3df81a6,2,sign-off,53555,6917,56.8,10.26,0,6.90,0,0,"release 1.1 re-signed beside release 1.2: make signoff-rutland_jdc NUM_CORES=6 SIGNOFF_ARGS=--record, SIGNOFF PASS, 29 passed, every project step passed, record unchanged (runs/hold_eco_3.rst)"
+eighth_pass,f23731f,2,release,53555,6917,56.8,10.26,0,6.90,0,0,"signoff run signoff/rutland_jdc.toml --release: SIGNOFF PASS, 30 passed incl. record (17 figures)"
