@@ -70,7 +70,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan global-place place cts global-route route final eco handoff signoff \
-	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four eco1-source eco1-synth \
+	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four eco1-source eco1-synth r13-source r13 \
 	eco1 eco1-start eco1-steps eco1-logic eco1-run-logic \
 	signoff-rutland_jdc signoff-rutland_jdc_eco1 check-final
 
@@ -157,6 +157,18 @@ eco1-logic: eco1-synth
 
 eco1-run-logic:
 	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_hold.tcl RUN_LOG_NAME_STEM=8_eco1_logic
+
+# Release 1.3 is a new layout of release 1.1's sources with every patch in
+# eco/ applied to a copy: HOLD, and the stream port closed at the edge at
+# which rst_n is sampled low. The same stages run in a build folder of its own.
+R13 := $(CURDIR)/build/rutland_jdc_13
+R13_SOURCE := $(R13)/source
+
+r13-source:
+	scripts/eco_source.sh $(R13_SOURCE)
+
+r13: r13-source
+	$(MAKE) --no-print-directory eco BUILD=$(R13) RTL="$$(ls $(R13_SOURCE)/rtl/*.v | tr '\n' ' ')"
 
 # views for chip integration, from the final database
 handoff: eco

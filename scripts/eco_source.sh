@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-folder=${1:-$root/build/rutland_jdc_eco1/source}
+folder=${1:-$root/build/rutland_jdc_13/source}
 
 fail() {
     echo "eco_source: FAIL ($*)"
