@@ -70,9 +70,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan global-place place cts global-route route final eco handoff signoff \
-	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four eco1-source eco1-synth r13-source r13 \
-	eco1 eco1-start eco1-steps eco1-logic eco1-run-logic \
-	signoff-rutland_jdc signoff-rutland_jdc_eco1 check-final
+	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four r13-source r13 handoff-13 \
+	signoff-rutland_jdc signoff-rutland_jdc_13 check-final
 
 all: place
 
@@ -116,48 +115,6 @@ eco: final
 		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_3; } && \
 		$(LAYOUT) do-6_report && $(LAYOUT) do-gds)
 
-# Release 1.2 is a metal-only ECO on release 1.1's final database. The
-# patches in eco/ go to a copy of the sources, whose RTL is synthesized alone
-# for the equivalence check and the gate-level runs.
-ECO1 := $(CURDIR)/build/rutland_jdc_eco1
-ECO1_SOURCE := $(ECO1)/source
-
-eco1-source:
-	scripts/eco_source.sh $(ECO1_SOURCE)
-
-eco1-synth: eco1-source
-	$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL="$$(ls $(ECO1_SOURCE)/rtl/*.v | tr '\n' ' ')"
-
-# The change is made on a copy of release 1.1's final database and routed
-# again where it touched; the final report and the GDS are made from it as
-# for release 1.1. A second and a third run take the nets on which the router
-# stopped (DRT-1231) as well.
-ECO1_INPUTS := $(CURDIR)/flow/rutland_jdc/eco_hold.tcl $(ECO1)/results/1_synth.v
-eco1: eco eco1-synth
-	$(call stage,eco1,$(ECO1_INPUTS),$(STAMPS)/eco,$(MAKE) --no-print-directory eco1-steps BUILD=$(ECO1) START=$(RESULTS))
-
-eco1-start:
-	mkdir -p $(RESULTS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
-	cp $(START)/6_final.odb $(RESULTS)/eco1_start.odb
-	cp $(START)/6_final.sdc $(RESULTS)/6_1_fill.sdc
-	cp $(START)/6_final.sdc $(RESULTS)/6_final.sdc
-	rm -f $(RESULTS)/eco1_route_nets.txt
-
-eco1-steps: eco1-start
-	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_hold.tcl RUN_LOG_NAME_STEM=8_eco1 || \
-		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_hold.tcl RUN_LOG_NAME_STEM=8_eco1_2 || \
-		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_hold.tcl RUN_LOG_NAME_STEM=8_eco1_3
-	$(LAYOUT) do-6_report
-	$(LAYOUT) do-gds
-
-# the change alone, unrouted, for the equivalence check while it is written
-eco1-logic: eco1-synth
-	$(MAKE) --no-print-directory eco1-start BUILD=$(ECO1) START=$(RESULTS)
-	ECO_LOGIC_ONLY=1 $(MAKE) --no-print-directory -C $(CURDIR) eco1-run-logic BUILD=$(ECO1)
-
-eco1-run-logic:
-	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_hold.tcl RUN_LOG_NAME_STEM=8_eco1_logic
-
 # Release 1.3 is a new layout of release 1.1's sources with every patch in
 # eco/ applied to a copy: HOLD, and the stream port closed at the edge at
 # which rst_n is sampled low. The same stages run in a build folder of its own.
@@ -174,12 +131,15 @@ r13: r13-source
 handoff: eco
 	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff
 
+handoff-13: r13
+	scripts/handoff.sh $(R13)/results $(CURDIR)/build/handoff_13
+
 # Every check runs, and the target fails afterwards if any of them failed.
 # The IR analysis at the worst bump position (four threads) runs beside the
 # sign-off run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the same run.
 # The views come first, since sign-off holds the committed ones equal to them.
-signoff: signoff-rutland_jdc signoff-rutland_jdc_eco1
+signoff: signoff-rutland_jdc signoff-rutland_jdc_13
 
 signoff-rutland_jdc: eco
 	@mkdir -p $(CURDIR)/build/signoff
@@ -206,36 +166,35 @@ signoff-rutland_jdc: eco
 	if [ -n "$$failed" ]; then echo "signoff-rutland_jdc: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff-rutland_jdc: every step passed"
 
-# The same scripts on release 1.2's database, with its own views, parasitics
-# and patched sources. The register file and the core keep their scan
-# chains, so scan_shift.sh flushes the ECO's netlist as release 1.1's.
-signoff-rutland_jdc_eco1: eco1
+# The same scripts on release 1.3's database, with its own views and
+# patched sources.
+signoff-rutland_jdc_13: r13
 	@mkdir -p $(CURDIR)/build/signoff
 	@failed=""; \
-	scripts/handoff.sh $(ECO1)/results $(CURDIR)/build/handoff_eco1 || failed="$$failed handoff"; \
-	IR_CONFIG=$(CURDIR)/signoff/rutland_jdc_eco1.toml IR_LEF=$(CURDIR)/build/handoff_eco1/rutland_jdc.lef \
-		IR_OUT=$(CURDIR)/build/ir_worst_eco1 IR_STAMP=$(STAMPS)/eco1 scripts/ir_worst.sh > /dev/null & ir_worst=$$!; \
-	HANDOFF=$(CURDIR)/build/handoff_eco1 REPORT=$(CURDIR)/build/four_leg_eco1/four_leg.rpt \
+	scripts/handoff.sh $(R13)/results $(CURDIR)/build/handoff_13 || failed="$$failed handoff"; \
+	IR_CONFIG=$(CURDIR)/signoff/rutland_jdc_13.toml IR_LEF=$(CURDIR)/build/handoff_13/rutland_jdc.lef \
+		IR_OUT=$(CURDIR)/build/ir_worst_13 IR_STAMP=$(R13)/stamps/eco scripts/ir_worst.sh > /dev/null & ir_worst=$$!; \
+	HANDOFF=$(CURDIR)/build/handoff_13 REPORT=$(CURDIR)/build/four_leg_13/four_leg.rpt \
 		scripts/four_leg.sh > /dev/null || failed="$$failed four_leg"; \
-	signoff run signoff/rutland_jdc_eco1.toml --out build/signoff/rutland_jdc_eco1 -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	RESULTS_DIR=$(ECO1)/results openroad -no_init -no_splash -exit $(CURDIR)/flow/lib/final_netlist.tcl \
-		> $(ECO1)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
-	NETLIST=$(ECO1)/results/6_final.v SS_SPEF=$(CURDIR)/build/signoff/rutland_jdc_eco1/parasitics/SS.spef \
-		FF_SPEF=$(CURDIR)/build/signoff/rutland_jdc_eco1/parasitics/FF.spef REPORT=$(CURDIR)/build/flat_four_eco1/flat_four.rpt \
+	signoff run signoff/rutland_jdc_13.toml --out build/signoff/rutland_jdc_13 -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	RESULTS_DIR=$(R13)/results openroad -no_init -no_splash -exit $(CURDIR)/flow/lib/final_netlist.tcl \
+		> $(R13)/logs/6_final_netlist.log 2>&1 || failed="$$failed write_verilog"; \
+	NETLIST=$(R13)/results/6_final.v SS_SPEF=$(CURDIR)/build/signoff/rutland_jdc_13/parasitics/SS.spef \
+		FF_SPEF=$(CURDIR)/build/signoff/rutland_jdc_13/parasitics/FF.spef REPORT=$(CURDIR)/build/flat_four_13/flat_four.rpt \
 		scripts/flat_four.sh > /dev/null || failed="$$failed flat_four"; \
-	scripts/scan_shift.sh $(ECO1)/results/6_final.v build/scan_shift_eco1 || failed="$$failed scan_shift"; \
-	scripts/reset_xcheck.sh $(ECO1_SOURCE)/rtl build/reset_xcheck_eco1 || failed="$$failed reset_xcheck"; \
-	SRAM_READ_BENCH=$(ECO1_SOURCE)/tb/rutland_jdc_tb.sv SRAM_READ_DESIGN=$(CURDIR)/eco/rutland_jdc_eco1.json \
-		scripts/sram_read_check.sh $(ECO1_SOURCE)/rtl build/sram_read_check_eco1 > /dev/null || failed="$$failed sram_read_check"; \
-	$(MAKE) --no-print-directory check-final BUILD=$(ECO1) > /dev/null 2>&1 || failed="$$failed check_floorplan"; \
-	REPORT_LOGS=$(ECO1)/logs CLOCKS_REPORT=$(ECO1)/reports/clocks.rpt LOOPS_REPORT=$(ECO1)/reports/loops.rpt \
-		scripts/routed_reports.sh $(ECO1)/results/6_final.odb $(SDC) $(ECO1)/results/6_final.spef || failed="$$failed routed_reports"; \
-	ROUTED_ODB=$(ECO1)/results/6_final.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
-		> $(ECO1)/reports/hold_buffers.txt 2>&1 && grep -qx "hold_buffers: PASS" $(ECO1)/reports/hold_buffers.txt \
+	scripts/scan_shift.sh $(R13)/results/6_final.v build/scan_shift_13 || failed="$$failed scan_shift"; \
+	scripts/reset_xcheck.sh $(R13_SOURCE)/rtl build/reset_xcheck_13 || failed="$$failed reset_xcheck"; \
+	SRAM_READ_BENCH=$(R13_SOURCE)/tb/rutland_jdc_tb.sv SRAM_READ_DESIGN=$(CURDIR)/eco/rutland_jdc_13.json \
+		scripts/sram_read_check.sh $(R13_SOURCE)/rtl build/sram_read_check_13 > /dev/null || failed="$$failed sram_read_check"; \
+	$(MAKE) --no-print-directory check-final BUILD=$(R13) > /dev/null 2>&1 || failed="$$failed check_floorplan"; \
+	REPORT_LOGS=$(R13)/logs CLOCKS_REPORT=$(R13)/reports/clocks.rpt LOOPS_REPORT=$(R13)/reports/loops.rpt \
+		scripts/routed_reports.sh $(R13)/results/6_final.odb $(SDC) $(R13)/results/6_final.spef || failed="$$failed routed_reports"; \
+	ROUTED_ODB=$(R13)/results/6_final.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
+		> $(R13)/reports/hold_buffers.txt 2>&1 && grep -qx "hold_buffers: PASS" $(R13)/reports/hold_buffers.txt \
 		|| failed="$$failed hold_buffers"; \
 	wait $$ir_worst || failed="$$failed ir_worst"; \
-	if [ -n "$$failed" ]; then echo "signoff-rutland_jdc_eco1: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff-rutland_jdc_eco1: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff-rutland_jdc_13: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff-rutland_jdc_13: every step passed"
 
 # the floorplan and scan check on a final database
 check-final:

@@ -35,7 +35,7 @@ mkdir -p build/ci
 step model-checks python3 -m unittest model/test_model.py
 step model-cases python3 model/make_cases.py --check
 
-# The bench, coverage and mutant runs, those of release 1.2's patched
+# The bench, coverage and mutant runs, those of release 1.3's patched
 # sources and the store read check need no layout: they run beside the flow
 # in two groups of three eighths of its threads, and their output follows the
 # flow's. Each group writes its verdict to a file of its own, so that a group
@@ -56,20 +56,20 @@ side_release=$!
     passed=0
     failed=0
     failures=()
-    if step eco1-source scripts/eco_source.sh; then
-        step eco1-model-checks bash -c 'cd build/rutland_jdc_eco1/source && python3 -m unittest model/test_model.py'
-        step eco1-function signoff_step signoff/rutland_jdc_eco1.toml build/ci/eco1_function.log \
-            --only lock,design,bench,coverage,mutants -j "$side_jobs" --out build/ci/eco1_function || true
+    if step r13-source scripts/eco_source.sh; then
+        step r13-model-checks bash -c 'cd build/rutland_jdc_13/source && python3 -m unittest model/test_model.py'
+        step r13-function signoff_step signoff/rutland_jdc_13.toml build/ci/r13_function.log \
+            --only lock,design,bench,coverage,mutants -j "$side_jobs" --out build/ci/r13_function || true
     fi
-    echo "$passed $failed ${failures[*]}" > build/ci/side_eco1.status
-) > build/ci/side_eco1.log 2>&1 &
-side_eco1=$!
+    echo "$passed $failed ${failures[*]}" > build/ci/side_r13.status
+) > build/ci/side_r13.log 2>&1 &
+side_r13=$!
 
 step flow make ci-flow NUM_CORES="$cores"
 step early signoff_step signoff/rutland_jdc.toml build/ci/early.log \
     --early build/rutland_jdc/results/3_place.odb -j "$cores" --out build/ci/early
 
-for group in release eco1; do
+for group in release r13; do
     side=side_$group
     wait "${!side}"
     cat "build/ci/side_$group.log"
