@@ -163,8 +163,8 @@ does alone is given in the interface specification, section Resets.
    * - ``axil_rst_n``
      - 2 ``axil_clk`` cycles
 
-After ``rst_n`` is released the clear runs, and ``s_bin_tready`` rises about
-260 cycles later. The sample bus has no reset and runs through both.
+After ``rst_n`` is released the clear runs, and ``s_bin_tready`` rises 259
+cycles later. The sample bus has no reset and runs through both.
 
 Port budgets
 ------------

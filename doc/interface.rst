@@ -289,13 +289,13 @@ negative. So no reference crosses a symbol boundary.
 
 Canceller
    For each reference r and tap j the weighted product is P = W(r, j) x R_r(k-j),
-   a complex product of Q2.14 and Q1.11, exact in Q3.25. The products are
+   a complex product of Q2.14 and Q1.11, exact in Q4.25. The products are
    summed exactly, the sum is rounded half up to Q1.15 (10 bits), subtracted
    from Y, and the difference is saturated to Q1.15. That is the cancelled bin
    Z. With the canceller disabled, Z = Y.
 
 Equalizer
-   X = E x Z, exact in Q5.27, rounded half up to Q1.15 (12 bits) and saturated.
+   X = E x Z, exact in Q6.27, rounded half up to Q1.15 (12 bits) and saturated.
 
 Slicer
    For a bin of code c from 1 to 6, the index on each axis is
@@ -306,7 +306,7 @@ Slicer
    always fits in 7 bits.
 
 Remodulation and residual
-   In a granted bin the residual is e = Z - H x D, computed exactly in Q3.29.
+   In a granted bin the residual is e = Z - H x D, computed exactly in Q4.29.
    In an ungranted bin e = Z. Only the sign of each part is used:
    s = -1 where the part is negative, and +1 otherwise.
 
@@ -336,9 +336,9 @@ in bits 31:16, and lane n lies in bits 32n+31 to 32n. The macros are
 
 Update sweep
    A symbol closes with an update due when adaptation was enabled for it and
-   it is the U-th such symbol since the last update, where U is the update
-   interval sampled at its first bin. The sweep then visits every word of all
-   three sub-bands and sets, for each lane part,
+   it is at least the U-th such symbol since the last update, where U is the
+   update interval sampled at its first bin. The sweep then visits every word
+   of all three sub-bands and sets, for each lane part,
    ``W = sat(W + ((G + 2^(s-1)) >> s))`` (``W = sat(W + G)`` for s = 0) and
    ``G = 0``. The step s is that of the lane's reference, sampled at the first
    bin of the symbol that made the update due, and is held for the whole
@@ -383,8 +383,9 @@ last dropped bin, ``s_bin_tready`` is low for at least one cycle. After bin N-1
 without ``s_bin_tlast`` it stays high, so that the following bins are accepted
 and dropped. It rises again once sub-band 0, group 0 of the weight store, as it will
 be after any due update and host write, is held for the next symbol, and the
-closing group's gradient total has reached its macro. This takes about 20
-cycles after the closing bin, or about 25 when an update is due.
+closing group's gradient total has reached its macro. This takes at most 18
+cycles after the closing bin, or at most 30 when an update is due, counted
+from the end of the running sweep when the update waits for one.
 
 The output word of a bin accepted at edge t is loaded into the output register
 at edge t+11, and the demapper samples it at edge t+12. The latency is exactly
@@ -395,9 +396,9 @@ Registers
 
 Registers are 32 bits wide, at byte addresses that are multiples of 4. Writes
 honour ``s_axil_wstrb``. Unlisted addresses, including those that are not
-multiples of 4, read as zero and ignore writes.
-Every response is OKAY. The block takes one write (address and data together)
-and one read at a time.
+multiples of 4, read as zero and ignore writes. So do the bits outside the
+listed fields of a register. Every response is OKAY. The block takes one write
+(address and data together) and one read at a time.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +460,8 @@ and one read at a time.
      - RW
      - 0
      - write: 0 ``START``, 1 ``WRITE``. read: 0 ``BUSY``, 1 ``WRITE``,
-       2 ``DONE``, 3 ``ERROR``
+       2 ``DONE``, 3 ``ERROR``. A write without ``START`` stores ``WRITE``
+       alone, and ``DONE`` and ``ERROR`` keep their values
    * - 0x30 to 0x44
      - ``IND_DATA0`` to ``IND_DATA5``
      - RW
@@ -467,10 +469,21 @@ and one read at a time.
      - lane n of the word. Lanes from 2 x ``TAPS`` on read as zero
 
 ``STATUS.CORE_BUSY`` and ``SWEEP`` show the core's state when the read is
-taken, so ``STATUS`` reads 0x1 while the core is in reset or clearing. An event
-that meets a write clearing ``FRAMING`` in one cycle leaves the bit set.
+taken, so ``CORE_BUSY`` reads 1 and ``SWEEP`` 0 while the core is in reset or
+clearing. ``SWEEP`` rises 17 cycles after the closing bin that made the sweep
+due, or one cycle after the last write of a sweep still running then, whichever
+is later. It falls at the sweep's last write. A sweep takes 2,304 cycles, three
+for each word, and one more for each cycle in which a stream access to a macro
+of its current sub-band holds it back.
+
 ``SYMBOLS``, ``SWEEPS`` and ``FRAMING`` count or record events of the core and
-are cleared only by ``axil_rst_n``.
+are cleared only by ``axil_rst_n``. A closing bin increments ``SYMBOLS``, the
+last write of a sweep increments ``SWEEPS``, and a bin that sets the framing
+error sets ``FRAMING``. Each register takes its event at the first ``axil_clk``
+edge after the ``clk`` edge of the event, which is at most two ``clk`` edges
+later, and a read whose address is accepted after that edge returns the new
+value. An event that meets a write clearing ``FRAMING`` in one cycle leaves the
+bit set.
 
 Indirect access
 ---------------
@@ -481,16 +494,18 @@ then writes ``IND_CTRL`` with ``START`` set and ``WRITE`` giving the direction.
 ``BUSY`` falls and ``DONE`` is set, and a read has loaded the word into
 ``IND_DATA0`` to ``IND_DATA5``. An access that fails also ends this way, with
 ``ERROR`` set as well, so software that polls ``DONE`` never waits forever.
-While ``BUSY`` is set, writes to ``IND_ADDR``, ``IND_CTRL`` and the data
-registers are ignored. An access to sub-band 3 ends at once with ``ERROR`` and
-touches no macro.
+An access that ends with ``ERROR`` leaves ``IND_DATA0`` to ``IND_DATA5``
+unchanged. While ``BUSY`` is set, writes to ``IND_ADDR``, ``IND_CTRL`` and the
+data registers are ignored. An access to sub-band 3 ends at once with ``ERROR``
+and touches no macro.
 
-The core carries out an indirect access only while no symbol is in progress
-and no sweep or clear runs. It closes the port for the access and, after any
-write, reloads sub-band 0, group 0 for the next symbol. A symbol that meets a
-waiting access in one cycle goes first, and the access waits until the symbol
-and any sweep that it makes due have ended. In ordinary operation an access
-therefore waits at most one symbol and one sweep, about 14,600 cycles.
+The core carries out an indirect access only while no symbol is in progress,
+no sweep or clear runs, and no bins after bin N-1 are being dropped. It closes
+the port for the access and, after any write, reloads sub-band 0, group 0 for
+the next symbol. A symbol that meets a waiting access in one cycle goes first,
+and the access waits until the symbol and any sweep that it makes due have
+ended. In ordinary operation an access therefore waits at most one symbol and
+one sweep, about 14,600 cycles.
 
 Meeting points
 --------------
@@ -510,11 +525,14 @@ Meeting points
    * - Clear and any other request
      - The clear goes first. Host accesses wait until it ends.
    * - Host access and symbol
-     - The symbol goes first if it is accepted in the same cycle. Otherwise
-       the access runs first and the symbol waits at the port.
+     - A symbol whose first bin is accepted at the edge at which the write of
+       ``START`` is accepted, or within one ``axil_clk`` cycle after it, may go
+       first or wait, and the order is free. A later symbol waits at the port
+       while the access runs.
    * - Host write to a register and the core's sampling
-     - The core samples at the first bin. A write in the same ``axil_clk``
-       cycle may or may not be taken. The order is free.
+     - The core samples at the first bin. A first bin accepted at the edge at
+       which the register write is accepted, or within one ``axil_clk`` cycle
+       after it, may or may not take the write. A later first bin takes it.
    * - ``START`` while ``rst_n`` holds the core in reset
      - The access ends at once with ``ERROR``.
    * - ``START`` while the clear runs
@@ -529,8 +547,8 @@ Core reset alone
    and the accumulators, delay lines, weight registers, sequencer and symbol
    count are cleared. A sweep in progress stops. An indirect access that is
    pending while the core is in reset ends with ``ERROR`` and no SRAM access.
-   After release, the clear runs and the port opens when it is done, about
-   260 cycles later. Weights and gradients then start from zero.
+   After release, the clear runs and the port opens when it is done, 259
+   cycles later. Weights and gradients then start from zero.
 
 Register reset alone
    The registers return to their reset values, outstanding AXI4-Lite

@@ -83,8 +83,8 @@ takes 16 cycles a group, a sweep that starts ahead of the stream stays ahead,
 and its writes reach each word before the stream reads it. A read and a write
 of one word in one cycle form one access whose read returns the write data.
 This bypass carries the update of sub-band 0, group 0 into the next-group
-register, so that the port can reopen about 25 cycles after the last bin of a
-symbol whose update is due.
+register, so that the port can reopen at most 30 cycles after the last bin
+of a symbol whose update is due.
 
 No path runs from SRAM read data to SRAM write data in one cycle. The macro's
 timing view is typical only, with 218 ps from clock to output (240 ps with the
