@@ -1,7 +1,8 @@
-diff -ruN a/doc/interface.rst c/doc/interface.rst
---- a/doc/interface.rst	2026-12-26 12:48:48.667879659 +0000
-+++ c/doc/interface.rst	2026-12-26 14:07:14.257380513 +0000
-@@ -10,7 +10,7 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index ac174a6..119c3d2 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -10,7 +10,7 @@ match it bit for bit.
  
  The block is built for ``TAPS`` taps per reference (1 to 3), a parameter of
  the top module. It was set to 2 at the first synthesis, and the ``ID``
@@ -10,7 +11,7 @@ diff -ruN a/doc/interface.rst c/doc/interface.rst
  
  Clocks and resets
  -----------------
-@@ -344,6 +344,17 @@
+@@ -344,6 +344,17 @@ Update sweep
     bin of the symbol that made the update due, and is held for the whole
     sweep.
  
@@ -28,7 +29,7 @@ diff -ruN a/doc/interface.rst c/doc/interface.rst
  Timing independence
     The outputs and the stores depend only on the order of symbols, register
     writes and indirect accesses, never on the spacing of symbols. A symbol
-@@ -410,13 +421,14 @@
+@@ -411,13 +422,14 @@ listed fields of a register. Every response is OKAY. The block takes one write
     * - 0x00
       - ``ID``
       - RO
@@ -46,7 +47,7 @@ diff -ruN a/doc/interface.rst c/doc/interface.rst
     * - 0x08
       - ``CHANNELS``
       - RW
-@@ -466,6 +478,9 @@
+@@ -468,6 +480,9 @@ listed fields of a register. Every response is OKAY. The block takes one write
       - 0
       - lane n of the word. Lanes from 2 x ``TAPS`` on read as zero
  
@@ -54,9 +55,9 @@ diff -ruN a/doc/interface.rst c/doc/interface.rst
 +which adds ``HOLD``.
 +
  ``STATUS.CORE_BUSY`` and ``SWEEP`` show the core's state when the read is
- taken, so ``STATUS`` reads 0x1 while the core is in reset or clearing. An event
- that meets a write clearing ``FRAMING`` in one cycle leaves the bit set.
-@@ -505,6 +520,9 @@
+ taken, so ``CORE_BUSY`` reads 1 and ``SWEEP`` 0 while the core is in reset or
+ clearing. ``SWEEP`` rises 17 cycles after the closing bin that made the sweep
+@@ -520,6 +535,9 @@ Meeting points
     * - Sweep write and stream read of the same word
       - One access. The write reaches the array and the read returns the new
         word.
@@ -66,17 +67,21 @@ diff -ruN a/doc/interface.rst c/doc/interface.rst
     * - Sweep and stream on one gradient word
       - The sweep clears the word before the stream's first addition to it.
     * - Clear and any other request
-@@ -514,7 +532,8 @@
-        the access runs first and the symbol waits at the port.
+@@ -530,9 +548,10 @@ Meeting points
+        first or wait, and the order is free. A later symbol waits at the port
+        while the access runs.
     * - Host write to a register and the core's sampling
-      - The core samples at the first bin. A write in the same ``axil_clk``
--       cycle may or may not be taken. The order is free.
-+       cycle may or may not be taken, for ``HOLD`` as for the other fields.
-+       The order is free.
+-     - The core samples at the first bin. A first bin accepted at the edge at
+-       which the register write is accepted, or within one ``axil_clk`` cycle
+-       after it, may or may not take the write. A later first bin takes it.
++     - The core samples at the first bin, ``HOLD`` as the other fields. A
++       first bin accepted at the edge at which the register write is accepted,
++       or within one ``axil_clk`` cycle after it, may or may not take the
++       write. A later first bin takes it.
     * - ``START`` while ``rst_n`` holds the core in reset
       - The access ends at once with ``ERROR``.
     * - ``START`` while the clear runs
-@@ -539,7 +558,8 @@
+@@ -557,7 +576,8 @@ Register reset alone
     release. An indirect access that has not reached its SRAM is cancelled. A
     write that has reached it stands, and no completion of an access begun
     before the reset is reported. A symbol in progress is not affected, and
@@ -86,10 +91,11 @@ diff -ruN a/doc/interface.rst c/doc/interface.rst
  
  Both together
     Each acts as above.
-diff -ruN a/model/jdc_model.py c/model/jdc_model.py
---- a/model/jdc_model.py	2026-12-26 12:48:48.643363650 +0000
-+++ c/model/jdc_model.py	2026-12-26 14:07:14.258046565 +0000
-@@ -17,9 +17,12 @@
+diff --git a/model/jdc_model.py b/model/jdc_model.py
+index c9fd1bc..2e31f9a 100644
+--- a/model/jdc_model.py
++++ b/model/jdc_model.py
+@@ -17,9 +17,12 @@ IND_CTRL = 0x24
  IND_DATA = 0x30
  
  RESET_VALUES = {CTRL: 0x3, CHANNELS: 6, INTERVAL: 0, STEP: 0x0808}
@@ -103,7 +109,7 @@ diff -ruN a/model/jdc_model.py c/model/jdc_model.py
  STATUS_CORE_BUSY = 0x1
  STATUS_SWEEP = 0x2
  STATUS_FRAMING = 0x4
-@@ -212,27 +215,30 @@
+@@ -212,27 +215,30 @@ class JdcModel:
  
      # registers
  
@@ -142,7 +148,7 @@ diff -ruN a/model/jdc_model.py c/model/jdc_model.py
  
      # a read returns what a polling host sees once the core is idle, and peek
      # returns the contents at this point of the event order
-@@ -244,7 +250,7 @@
+@@ -244,7 +250,7 @@ class JdcModel:
          if address & 0x3:
              return 0
          if address == ID:
@@ -151,7 +157,7 @@ diff -ruN a/model/jdc_model.py c/model/jdc_model.py
          if address in WRITE_MASKS:
              return self.registers[address]
          if address == STATUS:
-@@ -313,6 +319,7 @@
+@@ -313,6 +319,7 @@ class JdcModel:
          step = self.registers[STEP]
          self.cancel_enable = ctrl & 1
          self.adapt_enable = (ctrl >> 1) & 1
@@ -159,7 +165,7 @@ diff -ruN a/model/jdc_model.py c/model/jdc_model.py
          self.length = BINS_PER_CHANNEL * channels
          self.update_interval = self.registers[INTERVAL] + 1
          self.steps = (step & 0xF, (step >> 8) & 0xF)
-@@ -393,16 +400,19 @@
+@@ -393,16 +400,19 @@ class JdcModel:
          self.adapted_since_update += 1
          if self.adapted_since_update >= self.update_interval:
              self.adapted_since_update = 0
@@ -186,9 +192,10 @@ diff -ruN a/model/jdc_model.py c/model/jdc_model.py
                  self.gradients[subband][group] = [(0, 0)] * self.lanes
          self.sweeps_running += 1
  
-diff -ruN a/model/make_cases.py c/model/make_cases.py
---- a/model/make_cases.py	2026-12-26 12:48:48.643545090 +0000
-+++ c/model/make_cases.py	2026-12-26 14:07:33.206557007 +0000
+diff --git a/model/make_cases.py b/model/make_cases.py
+index a770030..53d74f5 100644
+--- a/model/make_cases.py
++++ b/model/make_cases.py
 @@ -1,5 +1,6 @@
  #!/usr/bin/env python3
  import argparse
@@ -196,7 +203,7 @@ diff -ruN a/model/make_cases.py c/model/make_cases.py
  import os
  import random
  import sys
-@@ -33,30 +34,60 @@
+@@ -33,30 +34,60 @@ class Case:
          for line in summary:
              self.lines.append("# " + line)
          self.bins = 0
@@ -265,7 +272,7 @@ diff -ruN a/model/make_cases.py c/model/make_cases.py
          self.lines.append("poll %02x %08x %08x %d" % (address, value, mask, cycles))
  
      def configure(self, channels=None, interval=None, step=None, ctrl=None):
-@@ -102,7 +133,10 @@
+@@ -102,7 +133,10 @@ class Case:
      # stream
  
      def bin(self, word, last):
@@ -277,7 +284,7 @@ diff -ruN a/model/make_cases.py c/model/make_cases.py
          self.bins += 1
          if result is None:
              self.lines.append("bin %040x %d - -" % (word, last))
-@@ -121,8 +155,9 @@
+@@ -121,8 +155,9 @@ class Case:
          self.lines.append("drain")
  
      def reset(self, which, cycles):
@@ -289,7 +296,7 @@ diff -ruN a/model/make_cases.py c/model/make_cases.py
          self.lines.append("reset %s %d" % (which, cycles))
  
      def start(self):
-@@ -794,6 +829,161 @@
+@@ -794,6 +829,161 @@ def case_host(taps):
      return case
  
  
@@ -451,7 +458,7 @@ diff -ruN a/model/make_cases.py c/model/make_cases.py
  BUILDERS = [
      ("workload", case_workload),
      ("collision", case_collision),
-@@ -806,6 +996,8 @@
+@@ -806,6 +996,8 @@ BUILDERS = [
      ("review", case_review),
      ("resets", case_resets),
      ("host", case_host),
@@ -460,10 +467,11 @@ diff -ruN a/model/make_cases.py c/model/make_cases.py
  ]
  
  
-diff -ruN a/model/test_model.py c/model/test_model.py
---- a/model/test_model.py	2026-12-26 12:48:48.643646870 +0000
-+++ c/model/test_model.py	2026-12-26 14:07:14.258983967 +0000
-@@ -5,7 +5,7 @@
+diff --git a/model/test_model.py b/model/test_model.py
+index 0149be4..db2a20e 100644
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -5,7 +5,7 @@ import unittest
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
  
  from jdc_model import (  # noqa: E402
@@ -472,7 +480,7 @@ diff -ruN a/model/test_model.py c/model/test_model.py
      SYMBOLS, JdcModel, cancel, equalize, gradient_term, pack_input, pack_lane,
      residual_sign, round_shift, saturate, signed, slice_axis, sweep_lane)
  
-@@ -210,15 +210,30 @@
+@@ -210,15 +210,30 @@ class Framing(unittest.TestCase):
  class Registers(unittest.TestCase):
      def test_reset_values_and_fields(self):
          model = JdcModel(2)
@@ -505,7 +513,7 @@ diff -ruN a/model/test_model.py c/model/test_model.py
  
      def test_indirect_outcomes(self):
          model = JdcModel(3)
-@@ -258,5 +273,105 @@
+@@ -258,5 +273,105 @@ class Registers(unittest.TestCase):
          self.assertEqual(host_read(model, 0x10102)[1], [(0, 0)] * 6)
  
  
@@ -611,10 +619,11 @@ diff -ruN a/model/test_model.py c/model/test_model.py
 +
  if __name__ == "__main__":
      unittest.main()
-diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
---- a/tb/rutland_jdc_tb.sv	2026-12-26 12:48:48.643129522 +0000
-+++ c/tb/rutland_jdc_tb.sv	2026-12-26 14:07:14.259476763 +0000
-@@ -144,6 +144,7 @@
+diff --git a/tb/rutland_jdc_tb.sv b/tb/rutland_jdc_tb.sv
+index 51223f1..f9e2d10 100644
+--- a/tb/rutland_jdc_tb.sv
++++ b/tb/rutland_jdc_tb.sv
+@@ -144,6 +144,7 @@ module rutland_jdc_tb;
  
    // run state
    string test_name = "";
@@ -622,7 +631,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
    string case_path = "";
    bit axil_gaps = 1'b0;
    longint max_cycles = 3000000;
-@@ -394,7 +395,8 @@
+@@ -394,7 +395,8 @@ module rutland_jdc_tb;
    // Called at a drive point, returns at a drive point. A transaction is dropped when axil_rst_n is low.
    // The slave's outputs are read just before each register clock edge, so that the handshakes seen are
    // those of that edge even if a READY follows its VALID.
@@ -632,7 +641,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
      int aw_wait = 0;
      int w_wait = 0;
      int b_wait = 0;
-@@ -412,7 +414,7 @@
+@@ -412,7 +414,7 @@ module rutland_jdc_tb;
      end
      s_axil_awaddr = address;
      s_axil_wdata = data;
@@ -641,7 +650,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
      for (int steps = 0; !b_done; steps++) begin
        s_axil_awvalid = !aw_done && steps >= aw_wait;
        s_axil_wvalid = !w_done && steps >= w_wait;
-@@ -475,16 +477,19 @@
+@@ -475,16 +477,19 @@ module rutland_jdc_tb;
      axil_idle();
    endtask
  
@@ -663,7 +672,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
      to_drive_point();
      axil_read_now(address, data, dropped);
      if (dropped)
-@@ -512,6 +517,103 @@
+@@ -512,6 +517,103 @@ module rutland_jdc_tb;
      end
    endtask
  
@@ -767,7 +776,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
    // resets
    task automatic reset_core(int cycles);
      rst_n = 1'b0;
-@@ -594,14 +696,16 @@
+@@ -594,14 +696,16 @@ module rutland_jdc_tb;
      logic [159:0] data;
      logic [63:0] word;
      logic [31:0] value;
@@ -785,7 +794,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
      file = $fopen(case_path, "r");
      if (file == 0)
        fail($sformatf("cannot open %s", case_path));
-@@ -624,6 +728,8 @@
+@@ -624,6 +728,8 @@ module rutland_jdc_tb;
  
        if (command != "bin")
          stream_idle();
@@ -794,7 +803,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
  
        case (command)
          "bin": begin
-@@ -632,7 +738,10 @@
+@@ -632,7 +738,10 @@ module rutland_jdc_tb;
                || !(dropped ? words[4] == "-" : is_hex(words[3], 16) && (words[4] == "0" || words[4] == "1")))
              fail($sformatf("%s line %0d: cannot read '%s'", case_path, line, text));
            void'($sscanf(words[1], "%h", data));
@@ -806,7 +815,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
            if (!dropped) begin
              void'($sscanf(words[3], "%h", word));
              entry.word = word;
-@@ -659,12 +768,35 @@
+@@ -659,12 +768,35 @@ module rutland_jdc_tb;
            drain(line);
          end
          "wr": begin
@@ -845,7 +854,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
          end
          "rd", "poll": begin
            if (count != (command == "rd" ? 4 : 5) || !is_hex(words[1], words[1].len()) || words[1].len() > 2
-@@ -685,6 +817,7 @@
+@@ -685,6 +817,7 @@ module rutland_jdc_tb;
            if (count != 3 || !(words[1] == "core" || words[1] == "axil" || words[1] == "both") || !is_decimal(words[2]))
              fail($sformatf("%s line %0d: cannot read '%s'", case_path, line, text));
            void'($sscanf(words[2], "%d", number));
@@ -853,7 +862,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
            if (words[1] == "core")
              reset_core(int'(number));
            else
-@@ -1235,7 +1368,7 @@
+@@ -1235,7 +1368,7 @@ module rutland_jdc_tb;
      // identity, and the store's own lanes
      step++;
      reg_read(ADDR_ID, value, step);
@@ -862,7 +871,7 @@ diff -ruN a/tb/rutland_jdc_tb.sv c/tb/rutland_jdc_tb.sv
        fail($sformatf("%s step %0d: ID reads %h", test_name, step, value));
      taps = int'(value[3:0]);
      for (int lane = 0; lane < 2 * taps; lane++)
-@@ -1303,6 +1436,7 @@
+@@ -1303,6 +1436,7 @@ module rutland_jdc_tb;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      axil_gaps = $test$plusargs("axil_gaps");
