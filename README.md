@@ -8,9 +8,9 @@ one set for each group of 16 bins. It is a flat hard macro on ASAP7 at
 1.0 GHz with two taps per reference and six `fakeram_256x128` stores, each
 clocked only in the cycles that access it, placed four times on the chip.
 The 256-bit DAC sample bus of the four legs crosses it from north to south,
-so the copies stack and pass the bus straight on. Since release 1.2 the
-node's software can hold the weights of any 192 MHz sub-band while the
-others keep adapting (`CTRL.HOLD`).
+so the copies stack and pass the bus straight on. The node's software can
+hold the weights of any 192 MHz sub-band while the others keep adapting
+(`CTRL.HOLD`).
 
 ![Layout of run eighth_pass](doc/images/layout.png)
 
@@ -18,38 +18,32 @@ The picture shows the routed layout of run `eighth_pass` (release 1.1),
 made by `make picture` with fill cells hidden: the six store macros in one
 row on the south edge, mirrored about the centre channel of the update
 sequencer, the pin channels between the pairs, and the datapath in the band
-above them. Release 1.2 changes only wires and the use of spare cells that
-stand where the picture shows them.
+above them.
 
-**Release 1.2** adds `HOLD` (`CTRL` bits 4:2), which holds the weights of
-any of the three sub-bands over a sweep while the others keep adapting, and
-reads the metal revision 1 in `ID` bits 7:4. It is a metal-only change on
-release 1.1's routed database: `flow/rutland_jdc/eco_hold.tcl` finds 72 of
-the 480 spare cells and the points of the change by query, rewires them and
-routes again only the nets that changed, with no cell added, removed, moved
-or resized. The change to the RTL, the interface specification, the model,
-the cases and the testbench is kept as patches in `eco/`, which `make`
-applies to a copy, and release 1.1 still builds from its own sources. Run
-`hold_eco_4` made it (`make eco1` at commit 49ac4d2 in the clone of run
-`eighth_pass`), the fourth routed form (runs `hold_eco_1` to `hold_eco_3`).
-**Release 1.2 is not signed off**: `make signoff-rutland_jdc_eco1
-NUM_CORES=12 SIGNOFF_ARGS=--record` at commit 4d00514 gave `SIGNOFF FAIL
-rutland_jdc_eco1: 29 passed; failed: electrical`, on four pins of one net
-at 326 ps of slew against 320 ps at SS (the inverter that gives `~start` to
-the three `sweep_hold` multiplexers), which stands in `signoff/pending`
-with its fix. Release 1.1's half, `make signoff-rutland_jdc NUM_CORES=6
-SIGNOFF_ARGS=--record` at commit 3df81a6 in the same clone, gave `SIGNOFF
-PASS rutland_jdc: 29 passed` with every project step passing and its
-recorded figures unchanged, and `signoff run signoff/rutland_jdc.toml
---release` at commit f23731f gave `SIGNOFF PASS rutland_jdc: 30 passed`.
-Every project step of release 1.2's half passed (hand-off views, four-leg
-placement, flat timing of four copies, scan shift, reset X check, store
-read check, floorplan and spare check, path and clock reports, hold-buffer
-count, IR at the worst bump position) but the sign-off run itself. Release
-1.2's recorded figures are in commit 97c010a, on which `signoff run
-signoff/rutland_jdc_eco1.toml --release` gave `SIGNOFF FAIL rutland_jdc_eco1:
-30 passed; failed: electrical`, with the record check passing all 17
-figures; a release allows no open item.
+**Release 1.3** is a new layout of release 1.1's sources with every patch
+in `eco/` applied to a copy (`make r13`, build folder
+`build/rutland_jdc_13`, configuration `signoff/rutland_jdc_13.toml`). It
+carries `HOLD` and the metal revision in `ID` from release 1.2, and it
+closes `s_bin_tready` at the edge at which `rst_n` is sampled low, so that no
+bin is accepted at the edge at which the core reset acts. Before, a bin
+offered at that edge was accepted and lost, and when it was bin 0 the rest
+of the symbol was taken one bin early and closed short with `FRAMING` set.
+The patches (`eco/hold_rtl.patch`, `eco/hold_verification.patch`,
+`eco/ready_reset.patch`) change the RTL, the interface specification, the
+plan, the model, the case generator and the testbench, and `make
+r13-source` writes the patched copy to `build/rutland_jdc_13/source`,
+whose `doc/` holds release 1.3's interface specification and plan. The
+locked testbench and cases stay release 1.1's, and release 1.1 still builds
+from its own sources. **Release 1.3 is not yet signed off**: its layout run
+(`tenth_pass`) is in progress.
+
+**Release 1.2** was the metal-only form of `HOLD` on release 1.1's routed
+database and was not signed off (one net 6 ps over the slew limit, run
+`hold_eco_4`). Release 1.3's layout carries `HOLD` in its own cells, so the
+ECO script, its timing script, its configuration and its timing views now
+stand in `eco/release_1_2/`, outside make and CI. They run as committed at
+commit 55eed53 (`make eco1`, `make signoff-rutland_jdc_eco1`), where the
+README gives release 1.2's figures.
 
 **Release 1.1** lowers the workload's power from 60.6 to 45.1 mW (goal
 46.0 mW) with the outline, pins, function and every sign-off target of release 1.0
@@ -62,29 +56,6 @@ release commit, on which `signoff run signoff/rutland_jdc.toml --release`
 gave `SIGNOFF PASS rutland_jdc: 30 passed` on the same database. Open: the plan's 30 ps port skew (33.7 ps
 measured) and the count of hold buffers before input registers (review items
 R1 and R5), and mutant 110 (see Open items).
-
-## Release 1.2 targets and results
-
-Every figure is from run `hold_eco_4` (`runs/hold_eco_4.rst`) and `make
-signoff-rutland_jdc_eco1` at commit 4d00514 on its database, unless a row
-names another run. The configuration is `signoff/rutland_jdc_eco1.toml`, with the same
-locked limits as release 1.1.
-
-| Target | Specification | Measured |
-|---|---|---|
-| Function | `HOLD` as the interface specification gives it, bit-exact against the model | 12 of 12 runs on the patched RTL, `+test=hold` among them; 24 of 24 on the synthesized and final netlists |
-| Equivalence | the final netlist equal to the resynthesized patched RTL, and to that RTL | pass and pass |
-| Metal only | no cell added, removed, moved or resized | 0, 0, 0 and 0; 215 nets rerouted; ports, base layers, pins, pin order and outline unchanged, and the clock tree but for the clock pins of the three `HOLD` flops |
-| Setup | not negative at SS (release 1.1: +10.26 ps) | +9.94 ps; +38.7 ps or more on paths through the spares (ECO view) |
-| Hold | at least +6 ps at FF on every path, ports included (plan) | +6.32 ps; +36.7 ps or more through the spares (ECO view) |
-| Power | at most 46.0 mW on the same workload | 45.14 mW (release 1.1: 45.14) |
-| Slew | 320 ps at SS | 326.0 ps on four pins of one net, `~start` to the `sweep_hold` multiplexers (Open items) |
-| Static IR drop | 3% at the committed bumps and at the worst grid position | 1.28% at the committed bumps; 1.53% at the worst grid position (`ir_worst.sh`) |
-| Vt mix | SLVT at most 28% of cells | 12.4% of 57,928 cells, as release 1.1 (`check_floorplan.tcl`) |
-| Views | LEF and pin order equal to release 1.1's | equal byte for byte; Liberty at SS and FF in `views/rutland_jdc_eco1_SS.lib` and `_FF.lib` |
-| Spares | (review item R4) | 72 used in 12 clusters, 408 left of every kind (integration notes) |
-| Scan | every chain shifts | all 24 chains shift in `scan_shift.sh` on the ECO's netlist; the nine new flops stand on no chain (Open items) |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of 543 lines and 237 branches; 100% and 100% |
 
 ## Release 1.1
 
@@ -178,23 +149,25 @@ the RTL and on the synthesized and final netlists (runs `mutants_held` and
 `runs/runs.csv` holds the table of runs and `runs/signoff.csv` the figures of
 the recorded sign-off run.
 
-## Closed in release 1.2
+## Closed in release 1.3
 
-- `HOLD`: each sub-band's weights can be held over a sweep while its
-  gradients are cleared and the other sub-bands adapt, read back in `CTRL`
-  bits 4:2, with the metal revision in `ID` (interface specification,
-  sections Registers and Update sweep). The change was reviewed against its
-  requirement text before the layout was changed (design review, items H1
-  and H2), and `+test=hold` covers it on the RTL and both netlists.
-- R6, a functional ECO: `flow/rutland_jdc/eco_hold.tcl` makes the change
-  from spare cells on release 1.1's routed database, finds the spares and
-  the points of the change by query, and routes only the nets that changed;
-  `signoff/rutland_jdc_eco1.toml` holds it to the same limits with a
-  `[frozen]` table and goals of no cell added, removed, moved or resized.
-  Three routed forms came before it (runs `hold_eco_1` to `hold_eco_3`).
-- CI applies the patches in `eco/` to a copy, fails when one does not
-  apply, and runs the release 1.2 configuration's lock, design, bench,
-  coverage and mutants beside the rest.
+- The stream port at the core reset: `s_bin_tready` falls at the edge at
+  which `rst_n` is sampled low, straight from the pin, so that no bin is
+  accepted at the edge at which the reset acts (interface specification,
+  section Resets, and the plan's rule on READY gating). Part six of
+  `+test=reset_timing` offers a bin at that edge within a symbol and with
+  the port open for bin 0, and checks that the bin is taken after the clear
+  as bin 0 of a whole symbol, bit-exact, with `FRAMING` clear. It failed on
+  release 1.2's RTL and passes on release 1.3's.
+- `HOLD` (`CTRL` bits 4:2) and the metal revision in `ID`, as release 1.2
+  gave them, in a layout of their own: the nine new flops are ordinary scan
+  flops on the chains, and no spare cell is used.
+- The interface specification's false sentences and gaps: `STATUS` in
+  reset, the exact ranges of the canceller, equalizer and residual, the
+  update count, indirect accesses that end with `ERROR`, `IND_CTRL` writes
+  without `START`, unlisted bits, the meeting points counted from the
+  accepting edge, the port's reopening (at most 18 or 30 cycles) and the
+  clear (259 cycles), and the delay from each core event to its register.
 
 ## Closed in release 1.1
 
@@ -251,13 +224,8 @@ the recorded sign-off run.
 
 ## Open items
 
-- Release 1.2 is not signed off: one net of the `HOLD` change, from the
-  spare inverter of `start` to the three `sweep_hold` multiplexers 25 to
-  40 um apart, reaches 326.0 ps of slew at SS on four pins against 320 ps
-  (`signoff/pending`, run `hold_eco_4`). The fix is the one made for the
-  `CTRL` write enable after run `hold_eco_3` (a spare buffer next to
-  `start`, an inverter in each multiplexer's cluster) and needs another
-  ECO route, about an hour, and the sign-off runs after it.
+- Release 1.3 is not yet signed off: run `tenth_pass` (its layout) and the
+  sign-off runs of both configurations on this machine are in progress.
 - R1, port skew: 33.7 ps at sign-off in run `eighth_pass`, over the plan's
   30 ps (sign-off's 50 ps passes). The sample bus's south leaves, where
   chain 0 ends, come out of the tree about 34 ps after the mean with no
@@ -279,14 +247,6 @@ the recorded sign-off run.
 - Two scan-in port paths hold +0.28 ps in the ECO's own view, which leaves
   the scan enable free, with no cell left to slow; sign-off reads +6.90 ps
   or better on every path.
-- The nine flops of the `HOLD` change stand on no scan chain (`signoff/pending`,
-  `hold_flops_off_chain`): a metal-only change cannot stitch them without
-  moving chain ends. In shift they capture their functional `D`.
-- The gates that keep a held sub-band's same-word read off the bypass sit on
-  a merge that no run reaches (item W2); the equivalence checks prove them
-  equal to the RTL, and no simulation shows them working.
-- An ECO's detailed route revisits the whole block however small the
-  change: 47 minutes on 8 threads for 72 cells in run `hold_eco_3`.
 - Weaknesses listed in the verification plan.
 
 ## Documents
@@ -322,48 +282,36 @@ macro orientation, scan chains, the fanout of the `scan_en` tree, routing
 layers, the SLVT share and the spare cells), and
 `signoff run --early` on the placed database (SIGNOFF PARTIAL at best, since
 it leaves out the checks that need a routed layout), and the store read
-check (`scripts/sram_read_check.sh`). For release 1.2 it applies the patches
+check (`scripts/sram_read_check.sh`). For release 1.3 it applies the patches
 in `eco/` to a copy of the sources (`scripts/eco_source.sh`, which fails
 when a patch does not apply), runs the patched model's self-checks, and runs
-`signoff run signoff/rutland_jdc_eco1.toml --only
+`signoff run signoff/rutland_jdc_13.toml --only
 lock,design,bench,coverage,mutants` on the copy. The bench, coverage, mutant
-and store read runs of both releases go beside the flow in two groups of
-three eighths of its threads. `.ci/run` calls it. On a clean clone at commit f4c068d with an empty HOME
-and environment, on its default 8 threads, `.ci/run` passed all nine steps
-in 1,227 s (20.5 min, just over the 20-minute aim; the flow through detailed
-placement took 1,136 s and the early run 73 s, the side groups 381 s and
-344 s beside them). At commit b1c7d04 with `NUM_CORES=4`, beside an 8-thread
-routing run on the same machine, it passed all nine steps: the flow through detailed
-placement took 1,328 s and the early run 108 s, and the side groups
-(771 s and 40 s; 32 s, 2 s and 760 s) finished within them. At 6ea5bdc it
-had passed the same way with the flow in 1,105 s.
-At commit ece405f, before the release 1.2 group, it passed in 1,159 s on its
-default 8 threads.
+and store read runs of both configurations go beside the flow in two groups of
+three eighths of its threads. `.ci/run` calls it. Its last pass on a clean clone, at commit f4c068d
+with release 1.2's group in place of release 1.3's, took 1,227 s (nine
+steps) on its default 8 threads with an empty HOME and environment.
 
-`make signoff` builds through the ECO stage, the release 1.2 change and the
-hand-off views of both, and runs for each configuration (`signoff-rutland_jdc`
-and `signoff-rutland_jdc_eco1`) the four-leg placement check
-(`scripts/four_leg.sh`), the whole sign-off run, the scan shift simulation
-on the final netlist, the four-state reset simulation, `check_floorplan.tcl`
-on the final database (spares used and left), the path and clock reports
+`make signoff` builds release 1.1 and release 1.3 through the ECO stage,
+with the hand-off views of both, and runs for each configuration
+(`signoff-rutland_jdc` and `signoff-rutland_jdc_13`) the four-leg placement
+check (`scripts/four_leg.sh`), the whole sign-off run, the scan shift
+simulation on the final netlist, the four-state reset simulation,
+`check_floorplan.tcl` on the final database, the path and clock reports
 (`scripts/routed_reports.sh`), the hold-buffer count
 (`scripts/hold_buffers.tcl`), the flat timing of four copies
 (`scripts/flat_four.sh`), the store read check and the IR analysis at the
 worst bump position (`scripts/ir_worst.sh`, on four threads beside the
 sign-off run), and fails if any of them fails. The views go to
-`build/handoff` and `build/handoff_eco1`. `SIGNOFF_ARGS=--record` renews
+`build/handoff` and `build/handoff_13`. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv` from the same sign-off runs. Sign-off refuses `--record`
 together with `--release`, so a release is judged by `signoff run
 signoff/NAME.toml --release` after the recorded figures are committed.
 
-Release 1.2's own targets: `make eco1-source` (the patched copy),
-`make eco1-synth` (the patched RTL synthesized alone, for the equivalence
-check and the gate-level runs), `make eco1` (the change on a copy of
-release 1.1's final database, routed where it touched, then the final report
-and the GDS, all in `build/rutland_jdc_eco1`) and `make eco1-logic` (the
-change alone, unrouted, for the equivalence check while it is written).
-`scripts/eco_timing.sh` gives the change's own timing view, one session a
-mode and corner. Other targets: `make synth`, `make floorplan`, `make
+Release 1.3's own targets: `make r13-source` (the patched copy), `make r13`
+(the whole flow through the ECO stage on it, in `build/rutland_jdc_13`) and
+`make handoff-13`. The stage targets below take `BUILD=build/rutland_jdc_13`
+and `RTL=` the copy's files the same way. Other targets: `make synth`, `make floorplan`, `make
 global-place`, `make place`, `make cts`, `make global-route`, `make route`,
 `make final`, `make eco`, `make handoff`, `make four-leg`, `make
 flat-four`, `make ir-worst` and `make picture`. `TAPS` (default 2) and
