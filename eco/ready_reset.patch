@@ -117,7 +117,7 @@ index 068db2d..9c42fd1 100644
          .s_bin_tdata   (s_bin_tdata),
          .s_bin_tvalid  (s_bin_tvalid),
 diff --git a/tb/rutland_jdc_tb.sv b/tb/rutland_jdc_tb.sv
-index f9e2d10..fc3befe 100644
+index f9e2d10..428ba1c 100644
 --- a/tb/rutland_jdc_tb.sv
 +++ b/tb/rutland_jdc_tb.sv
 @@ -13,6 +13,7 @@ module rutland_jdc_tb;
@@ -128,7 +128,54 @@ index f9e2d10..fc3befe 100644
    localparam logic [7:0] ADDR_IND_ADDR = 8'h20;
    localparam logic [7:0] ADDR_IND_CTRL = 8'h24;
    localparam logic [7:0] ADDR_IND_DATA = 8'h30;
-@@ -1354,6 +1355,103 @@ module rutland_jdc_tb;
+@@ -123,20 +124,22 @@ module rutland_jdc_tb;
+   longint core_low_last = -100000;
+   bit core_low_ring [64] = '{default: 1'b0};
+   bit axil_low_ring [64] = '{default: 1'b0};
++  bit bin_taken_ring [64] = '{default: 1'b0};
+ 
+   always @(posedge clk) begin
+     cycle <= cycle + 1;
+     core_low_ring[(cycle + 1) % 64] <= rst_n !== 1'b1;
+     if (rst_n !== 1'b1)
+       core_low_last <= cycle + 1;
++    bin_taken_ring[(cycle + 1) % 64] <= s_bin_tvalid === 1'b1 && s_bin_tready === 1'b1;
+   end
+ 
+   always @(posedge axil_clk)
+     axil_low_ring[(cycle + 1) % 64] <= axil_rst_n !== 1'b1;
+ 
+-  // a bin accepted at edge a is lost when the core saw its reset at any edge from a-1 to a+10
++  // a bin accepted at edge a is lost when the core saw its reset at any edge from a to a+10
+   function automatic bit lost_to_reset(longint accept);
+-    for (longint edge_number = accept - 1; edge_number <= accept + LATENCY - 2; edge_number++)
++    for (longint edge_number = accept; edge_number <= accept + LATENCY - 2; edge_number++)
+       if (edge_number >= 0 && core_low_ring[edge_number % 64])
+         return 1'b1;
+     return 1'b0;
+@@ -233,6 +236,12 @@ module rutland_jdc_tb;
+     expect_t head;
+     int latency;
+ 
++    // The port must close at the edge that samples rst_n low, a cycle ahead of the reset itself. This holds
++    // whatever the registers hold, so it is judged at the power-up reset too.
++    if (core_low_ring[cycle % 64] && !core_low_ring[(cycle - 1) % 64] && s_bin_tready !== 1'b0)
++      fail($sformatf("s_bin_tready high after rst_n was sampled low at edge %0d, so a bin can be taken as the core reset acts",
++                     cycle));
++
+     if (!core_armed) begin
+       if (!core_low_ring[(cycle - 1) % 64])
+         return;
+@@ -240,6 +249,8 @@ module rutland_jdc_tb;
+     end
+ 
+     if (core_low_ring[(cycle - 1) % 64]) begin
++      if (bin_taken_ring[cycle % 64])
++        fail($sformatf("bin accepted while the core is in reset (rst_n sampled low at edge %0d)", cycle - 1));
+       if (s_bin_tready !== 1'b0)
+         fail("s_bin_tready high while the core is in reset");
+       if (m_out_tvalid !== 1'b0 || m_out_tlast !== 1'b0)
+@@ -1354,6 +1365,103 @@ module rutland_jdc_tb;
                       test_name, step, length, HELD_SWEEP_CYCLES));
    endtask
  
@@ -232,7 +279,7 @@ index f9e2d10..fc3befe 100644
    task automatic run_reset_timing();
      logic [31:0] value;
      logic [191:0] word;
-@@ -1428,6 +1526,16 @@ module rutland_jdc_tb;
+@@ -1428,6 +1536,16 @@ module rutland_jdc_tb;
      // a sweep held up by a short symbol
      held_sweep(held_length);
  
