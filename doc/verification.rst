@@ -390,70 +390,62 @@ passed on the synthesized and the final netlists, each from three random starts 
 all ones, the scan shift simulation passed on all 24 chains of the final
 netlist, and the four-state reset simulation found no unknown control output.
 
-Release 1.2
------------
+Releases 1.2 and 1.3
+--------------------
 
-Release 1.2 adds ``HOLD`` as a metal-only change. The frozen sources stay
-as they are, and the change to the RTL, the interface specification, the
-model, the case generator and the testbench is kept as patches in ``eco/``,
-which ``scripts/eco_source.sh`` applies to a copy in
-``build/rutland_jdc_eco1/source`` and from which it regenerates the cases.
-The configuration ``rutland_jdc_eco1`` runs the bench from that copy
-(``+cases=FOLDER`` gives the bench its case folder). Sign-off allows twelve
-runs, so ``interval4`` and ``steps`` share one run (``+test=interval4_steps``,
-each from its own reset) to make room for ``+test=hold``.
+Later releases keep the frozen sources as they are. Their changes to the
+RTL, the interface specification, the plan, the model, the case generator
+and the testbench are patches in ``eco/``, which ``scripts/eco_source.sh``
+applies in name order to a copy in ``build/rutland_jdc_13/source``, from
+which it regenerates the cases. The configuration ``rutland_jdc_13`` runs
+the bench from that copy (``+cases=FOLDER`` gives the bench its case
+folder). Sign-off allows twelve runs, so ``interval4`` and ``steps`` share
+one run (``+test=interval4_steps``, each from its own reset) to make room
+for ``+test=hold``. ``scripts/eco_source.sh`` failed, as it must, on a
+checkout whose ``rtl/jdc_weight_regs.v`` had one line changed under a hunk
+of the RTL patch.
 
-The directed case ``hold`` holds each sub-band alone over two sweeps and
-then releases it, holds all three, writes ``HOLD`` in the cycle of a first
-bin, holds with ``ADAPT_EN`` off, resets the registers during a held sweep,
-and reads back ``CTRL`` and ``ID``. Indirect reads show the held weights
-unchanged and their gradients cleared. A write that meets a first bin may be
-taken by either symbol, so the generator follows both outcomes and the bench
-command ``wrfirst`` lands the write one ``clk`` edge before, at or after the
-accepting edge, while ``rdeither`` accepts either word as long as every read
-of one trial agrees. ``+test=hold`` failed on seven wrong forms of the RTL
-made by hand (the weight register still loading the sweep's word for a held
-sub-band, ``HOLD`` ignored, the store write not masked, held gradients not
-cleared, ``HOLD`` taken at the sweep's start instead of the first bin,
-``start`` stuck on the sweep's copy, and ``sweep_selected`` stuck at one),
-and on release 1.1's RTL at its first ``ID`` read. It passed on an eighth,
-which takes back only the change to ``hit`` (see Weaknesses).
+``HOLD`` (release 1.2)
+   The directed case ``hold`` holds each sub-band alone over two sweeps and
+   then releases it, holds all three, writes ``HOLD`` in the cycle of a first
+   bin, holds with ``ADAPT_EN`` off, resets the registers during a held sweep,
+   and reads back ``CTRL`` and ``ID``. Indirect reads show the held weights
+   unchanged and their gradients cleared. A write that meets a first bin may
+   be taken by either symbol, so the generator follows both outcomes and the
+   bench command ``wrfirst`` lands the write one ``clk`` edge before, at or
+   after the accepting edge, while ``rdeither`` accepts either word as long
+   as every read of one trial agrees. ``+test=hold`` failed on seven wrong
+   forms of the RTL made by hand (the weight register still loading the
+   sweep's word for a held sub-band, ``HOLD`` ignored, the store write not
+   masked, held gradients not cleared, ``HOLD`` taken at the sweep's start
+   instead of the first bin, ``start`` stuck on the sweep's copy, and
+   ``sweep_selected`` stuck at one), and on release 1.1's RTL at its first
+   ``ID`` read. It passed on an eighth, which takes back only the change to
+   ``hit`` (see Weaknesses).
 
-``scripts/eco_source.sh`` failed, as it must, on a checkout whose
-``rtl/jdc_weight_regs.v`` had one line changed under a hunk of the RTL
-patch. ``check_floorplan.tcl`` counts the spares that a change has used
-(those whose output drives a net) apart from those left, holds the left
-ones to the old rules, and allows a used flop on ``clk`` or ``axil_clk``.
-It passed on the routed database of run ``hold_eco_1`` and failed on a copy
-of it in which one used flop's clock pin was moved to its tie net.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check (``rutland_jdc_eco1``, patched RTL, ``--only
-       lock,design,bench,coverage,mutants`` at commit 49ac4d2)
-     - Result
-   * - Every run of the bench
-     - 12 of 12 pass
-   * - Line and branch coverage
-     - 100% of 543 lines and 237 branches
-   * - Mutants
-     - 30 of 30 caught, and 20 of 20 in control logic (one more proved
-       equivalent); the draw holds no mutant on a line that the patch adds
-   * - Model self-checks (patched copy)
-     - 30 tests pass, seven of them on ``HOLD``; they failed nine times and
-       erred once on release 1.1's model
-   * - Equivalence of the ECO's netlist with the resynthesized patched RTL,
-       and with the patched RTL
-     - both pass, 6 of 6 items each, on the change alone before routing at
-       commit 49ac4d2; the RTL check found no partner for the snapshot
-       flops of run ``hold_eco_3``, which had no reset
-
-In run ``hold_eco_4`` (``make signoff-rutland_jdc_eco1`` at commit 4d00514)
-the twelve runs passed on the resynthesized and the ECO's final netlists
-(gatesim 24 of 24), the equivalence and RTL checks passed, the scan shift
-simulation passed on all 24 chains of the ECO's netlist, and the four-state
-reset simulation and ``sram_read_check.sh`` passed on the patched RTL.
+The stream port at the core reset (release 1.3)
+   The bench's continuous check fails when ``s_bin_tready`` is high at the
+   edge after ``rst_n`` is sampled low, or when a bin is accepted while the
+   core is in reset, and a bin accepted at edge t is lost to a reset only
+   when ``rst_n`` was sampled low at an edge from t to t+10. A sixth part of
+   ``reset_timing``, at the reset values of ``CHANNELS``, ``INTERVAL``,
+   ``STEP`` and ``CTRL``, holds ``rst_n`` low for 4 cycles from an edge t that
+   takes bin 36 of a symbol, from an edge t at which the port is open for
+   bin 0 with no bin offered, and from an edge t that takes bin 0. The source
+   offers its next bin from edge t+1 on and holds it until it is taken.
+   ``s_bin_tready`` must be low at every edge from t+1 to 256 cycles after
+   the release, the held bin must then be taken as bin 0 of a whole
+   12,288-bin symbol whose words match bit for bit, with ``m_out_tlast`` on
+   its last bin, and ``FRAMING`` must be clear and ``SYMBOLS`` one higher
+   after it. On release 1.2's RTL the runs ``resets``, ``reset_timing``,
+   ``hold`` and ``interval4_steps`` fail at seeds 1 to 3 (``s_bin_tready high
+   after rst_n was sampled low at edge 8770, so a bin can be taken as the
+   core reset acts`` in ``resets``), and part six fails by itself with
+   ``s_bin_tready 1 at clk edge 33725 with a bin offered, but rst_n was
+   sampled low at edge 33724``. On release 1.3's RTL all twelve runs pass at
+   seeds 1 to 3, from zeros, all ones and random starts. The expected words
+   of part six come from the bench's own ``plain_output``, and a separate
+   run of the model over the same three cases gave the same 36,864 words.
 
 Weaknesses
 ----------
@@ -466,6 +458,21 @@ Weaknesses
 * The RTL takes a ``HOLD`` write that meets a first bin always the same way
   (a write at the accepting edge or one after is not taken), so the bench's
   branch for the other outcome runs only in the model.
+* Of the runs from case files none offers a bin at the edge after ``rst_n``
+  is sampled low, because the bench idles the stream before every command
+  that is not a bin. Only parts one and six of ``reset_timing`` offer bins
+  through a core reset, and part one does not at every seed.
+* Part six covers three positions of the reset: within a symbol, with the
+  port open for bin 0, and at bin 0. A reset at a closing bin, during dropped
+  bins, with an indirect access pending or together with ``axil_rst_n`` is
+  checked only by the continuous check in the other runs. Its references are
+  zero, so a bin's position shows only through the first-bin flag,
+  ``m_out_tlast``, ``FRAMING`` and ``SYMBOLS``.
+* Every reset that the bench applies lasts at least 4 cycles, so the
+  narrower window in which a bin counts as lost to a reset (edges t to t+10)
+  is not seen failing by itself, and the check of ``s_bin_tready`` at the
+  first edge of the power-up reset is met trivially from sign-off's start of
+  zeros (it failed on release 1.2's RTL from random starts).
 
 * The ``(reload & hit)`` term that sets ``first_ready`` in the weight
   registers looks unreachable when the RTL is read. A reload reads sub-band 0,
