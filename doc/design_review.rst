@@ -427,13 +427,72 @@ review found the two items below.
      - low
      - The specification, the model, the case generator and the testbench
        carry the change in their own patch, with a directed case ``hold``.
-     - bench of ``rutland_jdc_eco1`` (``+test=hold``)
+     - bench of ``rutland_jdc_13`` (``+test=hold``)
    * - H2
      - At SS the register file's tree arrives about 100 ps ahead of the core
        registers, so the new path from ``HOLD`` to ``snap_hold`` crosses
        from ``axil_clk`` to ``clk`` with little delay of its own and may
        miss hold at FF.
      - medium
-     - The ECO's own timing view and sign-off time it at FF in both modes,
-       and any repair uses spare buffers.
-     - ``scripts/eco_timing.sh``, sign-off of ``rutland_jdc_eco1``
+     - Sign-off times it at FF in both modes. In release 1.2's ECO the
+       repair used spare buffers; release 1.3's flow repairs it as any path.
+     - sign-off of ``rutland_jdc_13``
+
+Review of the port's reset timing
+---------------------------------
+
+Release 1.3 clears ``s_bin_tready`` also from the ``rst_n`` pin, at the edge
+at which the core reset is sampled, because the core's registers take their
+reset values at the next edge and a bin accepted there was lost. The change
+was reviewed against the interface specification and the plan, failing
+cases only, before its layout was finished. A testbench of the review's own
+ran release 1.3's RTL in lockstep with release 1.2's for 83,361 edges with
+177 core resets, and held every output, every register read and every
+write to the six macros equal, with ``s_bin_tready`` differing only in the
+cycle after ``rst_n`` was first sampled low (release 1.2's RTL took a bin
+there 70 times). The cases worked were the reset at every position of a
+symbol (before bin 0 with the port open or with ``s_bin_tvalid`` low, at
+bin 0, within a symbol, at a closing bin, at bin N-1 without
+``s_bin_tlast`` and in each dropped bin after it, in the closing wait, during
+a sweep and during the clear), the release, both resets together and the
+register reset alone at twelve offsets over a symbol, indirect accesses
+started 0 to 15 ``clk`` edges from the fall of ``rst_n`` (``core_idle``
+already holds the captured reset, so no access starts at the edge that the
+port no longer takes), power-up with ``rst_n`` unknown in four-state
+simulation and ``scripts/reset_xcheck.sh``, shift mode (the new load is on
+``D`` only), and the new path's timing on the clock-tree database of run
+``tenth_pass`` with placement parasitics: +213.2 ps of setup at SS and
++52.0 ps of hold at FF from the pin, where the path from the pin to the
+core reset's own register holds +250.8 and +33.7 ps. No other READY of the
+block falls only with a captured reset while its source can offer a
+transfer. The review found the two items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the change taken back, the testbench's runs ``resets``,
+       ``reset_timing``, ``framing``, ``collision`` and ``hold`` still
+       passed: the continuous check counted a bin accepted at the edge after
+       ``rst_n`` was sampled low as lost to the reset.
+     - medium
+     - The continuous check fails on ``s_bin_tready`` high at that edge and
+       on a bin accepted while the core is in reset, and a directed part of
+       ``reset_timing`` offers a bin there.
+     - bench of ``rutland_jdc_13`` (``+test=reset_timing`` and every run
+       with a core reset)
+   * - P2
+     - The interface specification (sections Clocks and resets, Resets), the
+       plan and the integration notes still gave one capture register for
+       each reset and the same edge for every output of the stream.
+     - low
+     - Each names ``s_bin_tready`` as the one output that falls at the
+       sampling edge, and why.
+     - reading
+

@@ -149,7 +149,10 @@ Resets
 ------
 
 ``rst_n`` and ``axil_rst_n`` are synchronous to their clocks, and each is
-captured by one port register inside the block. Both clocks must run while a
+captured by one port register inside the block. From release 1.3 ``rst_n``
+also clears the ``s_bin_tready`` register at the edge at which it is sampled
+low, so that no bin is accepted at the edge at which the core reset acts, and
+its input budget covers both registers. Both clocks must run while a
 reset is asserted, because the scan flops have no reset pin. What each reset
 does alone is given in the interface specification, section Resets.
 

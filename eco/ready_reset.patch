@@ -1,8 +1,18 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 119c3d2..412213f 100644
+index 119c3d2..f4f99d7 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -561,8 +561,11 @@ Resets
+@@ -36,7 +36,8 @@ Clocks and resets
+      - Register reset, active low, synchronous to ``axil_clk``.
+ 
+ Each reset is captured by one port register. A reset level sampled at edge t
+-acts from edge t+1 and releases one edge after it is sampled high. Every flop
++acts from edge t+1 and releases one edge after it is sampled high. Only
++``s_bin_tready`` falls at edge t itself (section Resets). Every flop
+ of the scan library lacks a reset pin, so both resets need their clocks
+ running.
+ 
+@@ -561,8 +562,11 @@ Resets
  ------
  
  Core reset alone
