@@ -460,10 +460,11 @@ started 0 to 15 ``clk`` edges from the fall of ``rst_n`` (``core_idle``
 already holds the captured reset, so no access starts at the edge that the
 port no longer takes), power-up with ``rst_n`` unknown in four-state
 simulation and ``scripts/reset_xcheck.sh``, shift mode (the new load is on
-``D`` only), and the new path's timing on the clock-tree database of run
-``tenth_pass`` with placement parasitics: +213.2 ps of setup at SS and
-+52.0 ps of hold at FF from the pin, where the path from the pin to the
-core reset's own register holds +250.8 and +33.7 ps. No other READY of the
+``D`` only), and the new path's timing in run ``tenth_pass``: +235.9 ps of
+setup at SS and +46.6 ps of hold at FF from the pin on the routed database
+before the timing ECO, and +213.2 and +52.0 ps on the clock-tree database,
+where the path from the pin to the core reset's own register holds +250.8
+and +33.7 ps. No other READY of the
 block falls only with a captured reset while its source can offer a
 transfer. The review found the two items below.
 
