@@ -77,9 +77,10 @@ names = ["s_bin_tdata[149]", "s_bin_tdata[150]", "s_bin_tdata[151]", "s_bin_tdat
          "s_bin_tdata[157]", "s_bin_tdata[158]", "s_bin_tdata[159]"]
 reason = "bits 159 to 149 of the input word are reserved and not read by the specification"
 
-# hand-off views, written by scripts/handoff.sh from the final database
+# hand-off views, written by scripts/handoff.sh from the final database;
+# the abstract and the pin order equal release 1.1's
 [[rebuilt]]
-committed = "views/rutland_jdc_13.lef"
+committed = "views/rutland_jdc.lef"
 built = "build/handoff_13/rutland_jdc.lef"
 
 [[rebuilt]]
