@@ -69,7 +69,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route final eco handoff signoff \
+.PHONY: all synth floorplan global-place place cts global-route route final eco eco-slew handoff signoff \
 	ci-flow checks check-floorplan picture ci clean four-leg ir-worst flat-four r13-source r13 handoff-13 \
 	signoff-rutland_jdc signoff-rutland_jdc_13 check-final
 
@@ -115,6 +115,19 @@ eco: final
 		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_3; } && \
 		$(LAYOUT) do-6_report && $(LAYOUT) do-gds)
 
+# Slew repair on the routed block: a net whose loads still see more than the
+# target after the timing ECO is split by buffers placed in the fill and
+# routed again, and the final report and the GDS are made again. Without such
+# a net nothing changes. A second and a third run take the nets on which the
+# router stopped (DRT-1231) as well.
+SLEW_INPUTS := $(ECO_INPUTS) $(CURDIR)/flow/rutland_jdc/eco_slew.tcl
+eco-slew: eco
+	$(call stage,eco-slew,$(SLEW_INPUTS),$(STAMPS)/eco,rm -f $(RESULTS)/eco_slew_changed.txt && \
+		{ $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_slew.tcl RUN_LOG_NAME_STEM=7_eco_slew || \
+		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_slew.tcl RUN_LOG_NAME_STEM=7_eco_slew_2 || \
+		$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/rutland_jdc/eco_slew.tcl RUN_LOG_NAME_STEM=7_eco_slew_3; } && \
+		if [ -f $(RESULTS)/eco_slew_changed.txt ]; then $(LAYOUT) do-6_report && $(LAYOUT) do-gds; fi)
+
 # Release 1.3 is a new layout of release 1.1's sources with every patch in
 # eco/ applied to a copy: HOLD, and the stream port closed at the edge at
 # which rst_n is sampled low. The same stages run in a build folder of its own.
@@ -125,10 +138,10 @@ r13-source:
 	scripts/eco_source.sh $(R13_SOURCE)
 
 r13: r13-source
-	$(MAKE) --no-print-directory eco BUILD=$(R13) RTL="$$(ls $(R13_SOURCE)/rtl/*.v | tr '\n' ' ')"
+	$(MAKE) --no-print-directory eco-slew BUILD=$(R13) RTL="$$(ls $(R13_SOURCE)/rtl/*.v | tr '\n' ' ')"
 
 # views for chip integration, from the final database
-handoff: eco
+handoff: eco-slew
 	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff
 
 handoff-13: r13
@@ -141,7 +154,7 @@ handoff-13: r13
 # The views come first, since sign-off holds the committed ones equal to them.
 signoff: signoff-rutland_jdc signoff-rutland_jdc_13
 
-signoff-rutland_jdc: eco
+signoff-rutland_jdc: eco-slew
 	@mkdir -p $(CURDIR)/build/signoff
 	@failed=""; \
 	scripts/handoff.sh $(RESULTS) $(CURDIR)/build/handoff || failed="$$failed handoff"; \
@@ -173,7 +186,7 @@ signoff-rutland_jdc_13: r13
 	@failed=""; \
 	scripts/handoff.sh $(R13)/results $(CURDIR)/build/handoff_13 || failed="$$failed handoff"; \
 	IR_CONFIG=$(CURDIR)/signoff/rutland_jdc_13.toml IR_LEF=$(CURDIR)/build/handoff_13/rutland_jdc.lef \
-		IR_OUT=$(CURDIR)/build/ir_worst_13 IR_STAMP=$(R13)/stamps/eco scripts/ir_worst.sh > /dev/null & ir_worst=$$!; \
+		IR_OUT=$(CURDIR)/build/ir_worst_13 IR_STAMP=$(R13)/stamps/eco-slew scripts/ir_worst.sh > /dev/null & ir_worst=$$!; \
 	HANDOFF=$(CURDIR)/build/handoff_13 REPORT=$(CURDIR)/build/four_leg_13/four_leg.rpt \
 		scripts/four_leg.sh > /dev/null || failed="$$failed four_leg"; \
 	signoff run signoff/rutland_jdc_13.toml --out build/signoff/rutland_jdc_13 -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
@@ -208,7 +221,7 @@ four-leg: handoff
 	scripts/four_leg.sh
 
 # four copies timed flat from the final netlist and sign-off's parasitics
-flat-four: eco
+flat-four: eco-slew
 	NETLIST=$(RESULTS)/6_final.v scripts/flat_four.sh
 
 # static drop with the chip's bump grid at its worst position over a copy

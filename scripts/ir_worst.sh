@@ -6,9 +6,9 @@ root=$(cd "${1:-$scripts/..}" && pwd)
 out=${IR_OUT:-$root/build/ir_worst}
 source_config=${IR_CONFIG:-$root/signoff/rutland_jdc.toml}
 view_lef=${IR_LEF:-$root/build/handoff/rutland_jdc.lef}
-stamp=${IR_STAMP:-$root/build/rutland_jdc/stamps/eco}
+stamp=${IR_STAMP:-$root/build/rutland_jdc/stamps/eco-slew}
 
-# the ECO stage stamps its run only after the final database is written
+# the slew repair stamps its run only after the final database is written
 if [ ! -f "$stamp" ]; then
   echo "ir_worst: FAIL no finished routed database ($stamp)"
   exit 1
