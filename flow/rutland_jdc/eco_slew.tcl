@@ -152,7 +152,7 @@ proc fill_run {x y width} {
       }
       lappend run $cell
       set run_end [$box xMax]
-      while {[llength $run] > 1 && $run_end - [[lindex $run 1] getBBox] xMin] >= $width} {
+      while {[llength $run] > 1 && $run_end - [[[lindex $run 1] getBBox] xMin] >= $width} {
         set run [lrange $run 1 end]
       }
       set run_start [[[lindex $run 0] getBBox] xMin]
