@@ -420,103 +420,20 @@ only in the cycles that access it. Its static drop at the committed bumps
 is 1.27% (VSS) and 1.06% (VDD), and at the worst position of one bump grid
 over the four copies 1.53% (VSS) and 1.39% (VDD) (``ir_worst.sh``).
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds ``HOLD`` (``CTRL`` bits 4:2, interface specification,
-section Registers) to release 1.1's routed block as a metal-only change
-(``flow/rutland_jdc/eco_hold.tcl``, run by ``make eco1``). Every cell stands
-where it stood, and the abstract, the pins and their order are release
-1.1's, so a chip built on release 1.1's views takes release 1.2 unchanged
-apart from the timing views (``views/rutland_jdc_eco1_SS.lib`` and
-``_FF.lib``) and the GDS. ``ID`` reads 0x4A444312, whose bits 7:4 give the
-metal revision. In run ``hold_eco_4`` it holds +9.94 ps of setup at SS and
-+6.32 ps of hold at FF on every path, draws 45.14 mW on the workload, and
-is not signed off: one net of the change, from the spare inverter of the
-sweep's start to the three ``sweep_hold`` multiplexers, reaches 326 ps of
-slew at SS against 320 ps.
-
-The change uses 72 of the 480 spare cells in 12 clusters. Nine spare flops
-hold the new registers: ``HOLD`` in clusters 22, 33 and 11, moved from
-their ``clk`` leaves to the nearest leaves of the register file's gated
-``axil_clk`` tree, the first-bin sample ``snap_hold`` in clusters 13, 23
-and 24, and the sweep's copy ``sweep_hold`` in clusters 12, 34 and 25, both
-on their own ``clk`` leaves. The core reset clears ``snap_hold`` and
-``sweep_hold``, and the register reset clears ``HOLD``. Five spare buffers
-and four XOR2s with one input tied low delay ``HOLD`` on its way to
-``snap_hold``, because the register file's leaves arrive about 100 ps before
-the core's at FF. Two more buffers carry ``first_accept`` and the ``CTRL``
-write enable to the new gates, so that those nets keep their slew.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Used
-     - Left
-   * - ``INVx1_ASAP7_75t_R``
-     - 10
-     - 70
-   * - ``BUFx2_ASAP7_75t_R``
-     - 7
-     - 33
-   * - ``NAND2x1_ASAP7_75t_R``
-     - 16
-     - 64
-   * - ``NOR2x1_ASAP7_75t_R``
-     - 8
-     - 72
-   * - ``XOR2x1_ASAP7_75t_R``
-     - 4
-     - 36
-   * - ``AOI21x1_ASAP7_75t_R``
-     - 3
-     - 37
-   * - ``OAI21x1_ASAP7_75t_R``
-     - 3
-     - 37
-   * - ``AO22x1_ASAP7_75t_R``
-     - 12
-     - 28
-   * - ``SDFHx1_ASAP7_75t_L``
-     - 9
-     - 31
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Cells, by their names in the ECO's log
-   * - 11
-     - hold_2 (SDFH), hold_2_mux (AO22), hold_2_next (NAND2), hold_2_write (INV)
-   * - 12
-     - read_low_0134_n (NAND2), read_low_34 (NOR2), read_low_56 (NOR2), snap_hold_0_delay_2 (BUF), sweep_hold_0 (SDFH), sweep_hold_0_mux (AO22), sweep_hold_0_next (NAND2)
-   * - 13
-     - first_accept_copy (BUF), hold_0_n (INV), read_low_01 (NOR2), snap_hold_0 (SDFH), snap_hold_0_delay_0 (XOR2), snap_hold_0_next (OAI21), snap_hold_0_take (AOI21), store_0_keep (NAND2), store_1_keep (NAND2), store_1_write (AO22), stream_read_2 (NOR2)
-   * - 14
-     - first_capture_bypass (NAND2), snap_hold_0_delay_1 (BUF), store_0_write (AO22), stream_read_0 (NOR2), stream_read_1 (NOR2), subband_2_n (NAND2), sweep_active (INV), sweep_hold_0_n (INV)
-   * - 15
-     - first_capture_ready (NAND2), store_2_keep (NAND2), store_2_write (AO22), sweep_start_n (INV)
-   * - 22
-     - hold_0 (SDFH), hold_0_mux (AO22), hold_0_next (NAND2), hold_0_write (INV), read_fire_7 (NOR2), read_id_or_ctrl (NOR2), read_low_567_n (NAND2)
-   * - 23
-     - ctrl_write_copy (BUF), hold_1_n (INV), read_bit_4 (NAND2), read_ctrl (INV), read_ctrl_n (NAND2), read_data_2 (AO22), snap_hold_1 (SDFH), snap_hold_1_delay_0 (XOR2), snap_hold_1_next (OAI21), snap_hold_1_take (AOI21)
-   * - 24
-     - hold_2_n (INV), read_data_3 (AO22), snap_hold_1_delay_1 (XOR2), snap_hold_1_delay_2 (BUF), snap_hold_2 (SDFH), snap_hold_2_next (OAI21), snap_hold_2_take (AOI21)
-   * - 25
-     - sweep_hold_2 (SDFH), sweep_hold_2_mux (AO22), sweep_hold_2_next (NAND2)
-   * - 32
-     - read_data_4 (AO22)
-   * - 33
-     - hold_1 (SDFH), hold_1_mux (AO22), hold_1_next (NAND2), hold_1_write (INV), snap_hold_1_delay_3 (BUF)
-   * - 34
-     - snap_hold_2_delay_0 (BUF), snap_hold_2_delay_1 (XOR2), sweep_hold_1 (SDFH), sweep_hold_1_mux (AO22), sweep_hold_1_next (NAND2)
-
-The nine new flops keep ``SE`` and ``SI`` on their clusters' tie cells and
-stand on no scan chain, so in shift mode they take their functional ``D``
-at every edge. This leaves the plan's rule that every flop is on a chain:
-4,933 flops are on chains and 9 are not. ``scripts/scan_shift.sh`` shifts
-every chain of the ECO's final netlist.
+Release 1.3 is a new layout of release 1.1's sources with the patches in
+``eco/`` applied to a copy (``make r13``). It carries ``HOLD`` (``CTRL``
+bits 4:2, interface specification, section Registers) in cells of its own,
+and ``s_bin_tready`` falls at the edge at which ``rst_n`` is sampled low
+(section Resets above). ``ID`` reads 0x4A444312. The abstract, the pins and
+their order equal release 1.1's byte for byte, so a chip built on release
+1.1's LEF and pin order takes release 1.3 with its own timing views
+(``views/rutland_jdc_13_SS.lib`` and ``_FF.lib``), netlist, parasitics and
+GDS from ``make handoff-13`` (``build/handoff_13``). Its 480 spare cells
+stand in the same 40 clusters and none is used. The nine flops of ``HOLD``
+are ordinary scan flops on the chains.
 
 
 The directed test of back-to-back updates to one group and of sweep writes

@@ -1,7 +1,7 @@
 # Slew repair on the routed block, after the timing ECO. A net whose loads
-# see more than the target at the slow corner through its routed wire is split:
-# its loads are cut into groups along y, each group gets a buffer of its own
-# in the fill nearest to it, and the old driver drives the buffers. The
+# see more than sign-off's limit at either corner through its routed wire is
+# split: its loads are cut into groups along y, each group gets a buffer of
+# its own in the fill nearest to it, and the old driver drives the buffers. The
 # resizer cannot buffer a routed net (RSZ-0074), so the buffers are made here.
 # A spare flop that the tree builder left on a branch net, where its clock
 # slew can pass sign-off's 60 ps at TT, moves to the nearest leaf of its tree.
@@ -20,12 +20,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 file delete $::env(RESULTS_DIR)/eco_slew_changed.txt
 
-# Sign-off allows 320 ps; the target keeps 30 ps of margin (library units, ps)
-set slew_target 290
+# sign-off's limit, in the library's unit (ps); this extraction and sign-off's
+# read the same slews
+set slew_target 320
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set loads_per_buffer 24
 
-# nets with a load over the target, at either corner
+# nets with a load over the limit, at either corner
 set_max_transition $slew_target [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 3

@@ -1,0 +1,75 @@
+Tenth pass
+==========
+
+Run ``tenth_pass`` lays out release 1.3: release 1.1's sources with the
+patches in ``eco/`` applied to a copy (``HOLD``, and ``s_bin_tready`` closed
+at the edge at which ``rst_n`` is sampled low), through the same flow and
+scripts as release 1.1. It ran on a clone of commit 356e1b7 from an empty
+build folder with 7 threads (``make r13 NUM_CORES=7``), beside release 1.1's
+build on 8 threads: synthesis 246 s, floorplan 118 s, global placement
+379 s, placement 298 s, clock tree 426 s, global route 963 s, detailed route
+7,657 s, final 426 s and the timing ECO 749 s. The later commits up to the
+sign-off change no input of those stages, which reported their inputs
+unchanged.
+
+Flow
+----
+
+Global placement put the 480 spare cells in 40 clusters, as in release 1.1.
+The repair after the clock tree added 4,045 hold buffers (3,747 in release
+1.1) and global route's 131 more. Global route ended with no overflow
+(23.1% of the resources) and with setup missed only on ``scan_en`` into the
+clock gates' test enables, which the flow leaves free and sign-off holds at
+0. Detailed routing took seven passes::
+
+    Number of violations: 17792, 3066, 2312, 72, 5, 5, 0
+
+The timing ECO's view read -7.78 ps of setup and -0.11 ps of hold at FF
+before it, and +14.67 ps and +6.94 ps after 28 Vt swaps, in functional
+mode. No register stood on a branch net of the clock tree, so nothing was
+routed again::
+
+    eco: hold round 0, 20 endpoints under 8.0 ps, 20 cells slowed
+    eco: hold round 1, 2 endpoints under 8.0 ps, 0 cells slowed
+    eco_apply: 28 cells swapped
+    eco_route: no register on a branch net
+
+The two endpoints left under 8 ps in that view are bits of the sample bus's
+second stage, fed from ``dac_in`` with no cell to slow.
+
+First sign-off
+--------------
+
+``make signoff-rutland_jdc_13 NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit
+5381824 failed two checks of 29::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 41 pins over; worst _56501_/A 0.355 ns (at most 0.32)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 60.38 ps (at most 60), spare_12_sdfh_1/CLK; 1 of 4982 pins over
+    SIGNOFF FAIL rutland_jdc_13 (not signed off): 27 passed; failed: clocks, electrical
+
+Every other check passed, among them setup, hold, equivalence, the RTL
+check, the gate-level runs (24 of 24), DRC, LVS, IR and power. The 41 pins
+are the loads of one net, ``phase[2]`` of the sequencer through a
+``BUFx10`` to 95 gates in an area of 8.5 by 21 um. The buffer's output
+switches in 114 ps, but the routed tree's resistance (292 segments) leaves
+its far loads at 355 ps. The spare flop of cluster 12 hangs on a level-3
+branch net of the ``clk`` tree, 22.5 um from the nearest leaf. Release
+1.1's layout has the same spare on a branch net at 59.2 ps (SS, flow
+extraction) against 73.5 ps here.
+
+Slew repair
+-----------
+
+``flow/rutland_jdc/eco_slew.tcl`` (``make eco-slew``) splits every net over
+290 ps at either corner into groups of 24 loads along y, each driven by a
+``BUFx4f`` placed in the fill nearest to it, moves a spare flop over 65 ps
+of clock slew at SS to the nearest leaf of its tree, refills and routes only
+the nets that changed. The paths through the four nets that it split hold
+211 to 365 ps of setup at SS, so the extra stage costs no timing that
+sign-off needs::
+
+    eco_slew: spare_12_sdfh_1 from clknet_3_2_0_clk_regs to clknet_leaf_37_clk_regs, 22.5 um away
+    eco_slew: eco_slew_0 at (93.258, 16.47) drives 24 loads of net6380
+    eco_slew: eco_slew_8 at (176.58, 45.9) drives 20 loads of net5498
