@@ -63,13 +63,25 @@ Slew repair
 -----------
 
 ``flow/rutland_jdc/eco_slew.tcl`` (``make eco-slew``) splits every net over
-290 ps at either corner into groups of 24 loads along y, each driven by a
-``BUFx4f`` placed in the fill nearest to it, moves a spare flop over 65 ps
-of clock slew at SS to the nearest leaf of its tree, refills and routes only
-the nets that changed. The paths through the four nets that it split hold
-211 to 365 ps of setup at SS, so the extra stage costs no timing that
-sign-off needs::
+sign-off's 320 ps at either corner into groups of 24 loads along y, each
+driven by a ``BUFx4f`` placed in the fill nearest to it, moves a spare flop
+over 65 ps of clock slew at SS to the nearest leaf of its tree, refills and
+routes only the nets that changed. The flow's extraction reads the same
+slews as sign-off's (355.01 ps on the worst load in both). A first form
+with a 290 ps target also split three nets that sign-off passes, at 280.8
+to 310.6 ps, and found a one-load net over 290 ps in release 1.1's layout;
+it was stopped, and the stage now leaves release 1.1's layout as it is::
 
+    eco_slew: no net over 320 ps and no spare flop over 65 ps of clock slew
+
+On this layout it gave::
+
+    eco_slew: spare_12_sdfh_1 sees 73.52 ps of clock slew
     eco_slew: spare_12_sdfh_1 from clknet_3_2_0_clk_regs to clknet_leaf_37_clk_regs, 22.5 um away
     eco_slew: eco_slew_0 at (93.258, 16.47) drives 24 loads of net6380
-    eco_slew: eco_slew_8 at (176.58, 45.9) drives 20 loads of net5498
+    eco_slew: eco_slew_1 at (93.312, 21.6) drives 24 loads of net6380
+    eco_slew: eco_slew_2 at (94.662, 26.73) drives 24 loads of net6380
+    eco_slew: eco_slew_3 at (95.148, 30.24) drives 23 loads of net6380
+
+Before the split, the worst path through ``net6380`` held +248.1 ps of
+setup at SS (into the sequencer's ``shifted_word[14]``).
