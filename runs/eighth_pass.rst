@@ -151,3 +151,23 @@ unchanged, and ``signoff run signoff/rutland_jdc.toml --release`` at commit
 f23731f gave ``SIGNOFF PASS rutland_jdc: 30 passed``, the record check
 passing all 17 figures. The database is this run's; no release 1.1 stage
 ran again.
+
+Built again beside release 1.3
+------------------------------
+
+On a new machine whose build folder started empty, ``make eco NUM_CORES=8``
+on a clone of commit 55eed53 rebuilt this run's database beside run
+``tenth_pass`` on 7 threads: synthesis 285 s, floorplan 128 s, global
+placement 365 s, placement 324 s, clock tree 374 s, global route 875 s,
+detailed route 6,940 s, final 401 s and ECO 6,223 s. The ECO swapped the
+same 88 cells and routed the same 3 nets again after the same DRT-1231 stop.
+In the same clone at commit 56ca3f8, ``make signoff-rutland_jdc NUM_CORES=7
+SIGNOFF_ARGS=--record`` ran the new slew repair stage, which changed
+nothing::
+
+    eco_slew: no net over 320 ps and no spare flop over 65 ps of clock slew
+    SIGNOFF PASS rutland_jdc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff-rutland_jdc: every step passed
+
+and left ``runs/signoff.csv`` unchanged: setup +10.26 ps, hold +6.90 ps,
+45.14 mW, port skew 33.7 ps, clock skew 72.9 ps, clock slew 43.6 ps at TT.

@@ -68,3 +68,8 @@ hold_eco_4,4d00514,2,sign-off,53555,6917.1,56.8,9.94,0,6.32,0,0,"SIGNOFF FAIL, 2
 hold_eco_4,97c010a,2,release,53555,6917.1,56.8,9.94,0,6.32,0,0,"signoff run --release: SIGNOFF FAIL, 30 passed incl. record (17 figures); electrical open (326.0 ps slew on 4 pins); release 1.2 not signed off"
 eighth_pass,3df81a6,2,sign-off,53555,6917,56.8,10.26,0,6.90,0,0,"release 1.1 re-signed beside release 1.2: make signoff-rutland_jdc NUM_CORES=6 SIGNOFF_ARGS=--record, SIGNOFF PASS, 29 passed, every project step passed, record unchanged (runs/hold_eco_3.rst)"
 eighth_pass,f23731f,2,release,53555,6917,56.8,10.26,0,6.90,0,0,"signoff run signoff/rutland_jdc.toml --release: SIGNOFF PASS, 30 passed incl. record (17 figures)"
+eighth_pass,55eed53,2,ECO,53555,,,,,,,,"built again on a new machine from an empty build folder, 8 threads beside tenth_pass: the same 88 Vt swaps and 3 nets routed again after DRT-1231"
+eighth_pass,56ca3f8,2,sign-off,53555,6917,56.8,10.26,0,6.90,0,0,"release 1.1 re-signed beside release 1.3: make signoff-rutland_jdc NUM_CORES=7 SIGNOFF_ARGS=--record, SIGNOFF PASS, 29 passed, every project step passed, record unchanged; the slew repair stage changed nothing"
+tenth_pass,356e1b7,2,detailed route,,,,,,,0,0,"release 1.3 (HOLD and the stream port closed at the core reset's sampling edge) from an empty build folder, 7 threads beside eighth_pass: 7 passes in 7,657 s (17792; 3066; 2312; 72; 5; 5; 0)"
+tenth_pass,356e1b7,2,ECO,53628,,,14.67,0,6.94,,0,"ECO view: 28 Vt swaps; no register on a branch net"
+tenth_pass,5381824,2,sign-off,53628,6923,56.8,14.67,0,6.94,0,0,"SIGNOFF FAIL, 27 passed; electrical: net6380 (phase[2] through a BUFx10 to 95 loads) at 355 ps against 320; clocks: spare_12_sdfh_1 at 60.38 ps at TT against 60; power 45.06 mW; port skew 49.0 ps"
