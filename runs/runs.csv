@@ -73,3 +73,4 @@ eighth_pass,56ca3f8,2,sign-off,53555,6917,56.8,10.26,0,6.90,0,0,"release 1.1 re-
 tenth_pass,356e1b7,2,detailed route,,,,,,,0,0,"release 1.3 (HOLD and the stream port closed at the core reset's sampling edge) from an empty build folder, 7 threads beside eighth_pass: 7 passes in 7,657 s (17792; 3066; 2312; 72; 5; 5; 0)"
 tenth_pass,356e1b7,2,ECO,53628,,,14.67,0,6.94,,0,"ECO view: 28 Vt swaps; no register on a branch net"
 tenth_pass,5381824,2,sign-off,53628,6923,56.8,14.67,0,6.94,0,0,"SIGNOFF FAIL, 27 passed; electrical: net6380 (phase[2] through a BUFx10 to 95 loads) at 355 ps against 320; clocks: spare_12_sdfh_1 at 60.38 ps at TT against 60; power 45.06 mW; port skew 49.0 ps"
+eighth_pass,73a4aef,2,release,53555,6917,56.8,10.26,0,6.90,0,0,"signoff run signoff/rutland_jdc.toml --release on the database built again: SIGNOFF PASS, 30 passed incl. record"
