@@ -173,6 +173,6 @@ and left ``runs/signoff.csv`` unchanged: setup +10.26 ps, hold +6.90 ps,
 45.14 mW, port skew 33.7 ps, clock skew 72.9 ps, clock slew 43.6 ps at TT.
 
 ``signoff run signoff/rutland_jdc.toml --release -j 6`` on the same database
-at commit 73a4aef::
+at commit 73a4aef, the record check passing all 17 figures::
 
     SIGNOFF PASS rutland_jdc: 30 passed; not applicable: frozen, antenna, levels, faults
