@@ -14,18 +14,18 @@ rutland_jdc,setup_slack_ns,0.010264
 rutland_jdc,synth_cells,48957
 rutland_jdc,timed_endpoints,22204
 rutland_jdc,wire_length_um,446696
-rutland_jdc_eco1,bench_bins_per_cycle,1
-rutland_jdc_eco1,bench_latency_cycles,12
-rutland_jdc_eco1,cell_area_um2,6917.09
-rutland_jdc_eco1,core_area_um2,27227
-rutland_jdc_eco1,die_area_um2,28683.6
-rutland_jdc_eco1,excepted_endpoints,0
-rutland_jdc_eco1,exceptions,2
-rutland_jdc_eco1,hold_slack_ns,0.006323
-rutland_jdc_eco1,latency_spread_cycles,0
-rutland_jdc_eco1,period_ns,1
-rutland_jdc_eco1,power_mw,45.1374
-rutland_jdc_eco1,setup_slack_ns,0.009944
-rutland_jdc_eco1,synth_cells,48808
-rutland_jdc_eco1,timed_endpoints,22222
-rutland_jdc_eco1,wire_length_um,448729
+rutland_jdc_13,bench_bins_per_cycle,1
+rutland_jdc_13,bench_latency_cycles,12
+rutland_jdc_13,cell_area_um2,6923.5
+rutland_jdc_13,core_area_um2,27227
+rutland_jdc_13,die_area_um2,28683.6
+rutland_jdc_13,excepted_endpoints,0
+rutland_jdc_13,exceptions,2
+rutland_jdc_13,hold_slack_ns,0.008157
+rutland_jdc_13,latency_spread_cycles,0
+rutland_jdc_13,period_ns,1
+rutland_jdc_13,power_mw,45.0592
+rutland_jdc_13,setup_slack_ns,0.013892
+rutland_jdc_13,synth_cells,48631
+rutland_jdc_13,timed_endpoints,22240
+rutland_jdc_13,wire_length_um,446905
