@@ -7,9 +7,10 @@ the 256-bit sample bus passes from the ``dac_out`` pins of one copy straight
 into the ``dac_in`` pins of the next. Each ``dac_out[i]`` pin lies at the x of
 ``dac_in[i]``, so stacked copies connect with vertical wires only.
 
-Unless a figure names another run, the figures below come from run
-``fifth_pass`` (flow at commit 6e47e90, sign-off at commit 4bef3a3) and from
-the views that ``make handoff`` wrote from its final database.
+The delivered block is release 1.3. Unless a figure names another run, the
+figures below come from run ``tenth_pass`` (flow at commit 356e1b7, sign-off
+at commit cc3be33) and from the views that ``make handoff-13`` wrote from its
+final database.
 
 Views
 -----
@@ -113,10 +114,10 @@ clock skew between copies:
      - Setup at FF
      - Hold at FF
    * - each of the three, 256 bits
-     - +522.8 ps
-     - +218.3 ps
-     - +711.1 ps
-     - +91.1 ps
+     - +464.8 ps
+     - +244.1 ps
+     - +683.2 ps
+     - +104.7 ps
 
 Each hop's wire is 6.48 um on M5 or M7 (at most 125 ohm and 1.1 fF). The
 check was seen to fail with one ``dac_out`` pin moved by one track, with one
@@ -135,15 +136,20 @@ of each copy within 20 ps at every corner, because top-level timing with the
 block's Liberty model does not see the block's internal paths between the
 clocks. Between copies, the sample bus allows the 20 ps used above.
 
-At SS the ``clk`` tree has a latency of 310 ps at the registers' mean
-arrival and 57 ps of skew. The registers of the functional ports lie within
-16.1 ps of the mean at every corner. The last flop of scan chain 1, which
-drives ``scan_out[1]``, lies 26.1 ps after it at SS and 32.3 ps at FF, over
-the plan's 30 ps, which matters only if ``scan_out`` is timed at the
-functional clock. The ``axil_clk`` port registers lie within 12.2 ps of
-theirs (207 ps at SS). The clock slew is at most 35.6 ps. The six macro clock
-pins arrive at 319.5 to 321.9 ps at SS and 189.9 to 193.0 ps at FF, 14 and
-11 ps after the earliest ``clk`` register.
+Each store macro's clock pin is driven by a clock gate of its own, an
+``ICGx3`` beside the pin whose enable is the macro's access, and the gate
+takes its clock from the ``clk`` tree level above the nearest register leaf,
+so that the macros sit inside the range of the register arrivals. The spare
+flops hang on leaves of the ``clk`` tree.
+
+At SS the ``clk`` tree has a latency of 314.8 ps at the registers' mean
+arrival and 67.1 ps of skew, its registers arriving at 307.7 to 376.8 ps
+(184.2 to 233.7 ps at FF). The port registers of ``clk`` lie within 37.7 ps
+of the mean at SS, 31.3 ps at TT and 29.6 ps at FF, the latest being input
+registers of the stream port. Those of ``axil_clk`` lie within 17.4 ps of
+their mean of 214.8 ps at SS. The clock slew is at most 36.3 ps at TT. The
+six macro clock pins arrive at 324.8 to 337.9 ps at SS and 191.7 to
+198.8 ps at FF, inside the register arrivals.
 
 Resets
 ------
@@ -191,8 +197,9 @@ Port budgets
      - 4000 ps each way
 
 Input hold at the ports is counted with a minimum delay of 0 at the mean
-clock arrival. The hold buffers that this needs are inside the block (1,980
-of them in front of port registers in release 1.1, 1,938 in release 1.0),
+clock arrival. The hold buffers that this needs are inside the block
+(2,159 of them in front of port registers, 1,980 in release 1.1 and 1,938
+in release 1.0),
 so an input that arrives at or after the mean clock edge needs none at the
 chip.
 
@@ -206,9 +213,9 @@ every clock gate, and must be held low in functional mode. The scan flops of
 the library have only an inverting output, so each flop inverts the data that
 it passes on along its chain.
 
-Chains 0 to 5 hold 213 flops and chains 6 to 21 hold 212, and chains 22 and
-23 hold 132 and 131, so 213 shift cycles at 100 MHz load every chain. All
-4,933 flops are on a chain, and ``scripts/scan_shift.sh`` shifts a 229-bit
+Chains 0 to 11 hold 213 flops and chains 12 to 21 hold 212, and chains 22
+and 23 hold 133 each, so 213 shift cycles at 100 MHz load every chain. All
+4,942 flops are on a chain, and ``scripts/scan_shift.sh`` shifts a 229-bit
 pattern through every chain of the final netlist without an error.
 
 Spare cells
@@ -276,8 +283,7 @@ keeps at least 6 ps at sign-off, counted after the 8 ps hold uncertainty.
 final netlist and the sign-off parasitics, with 20 ps of clock skew between
 neighbouring copies. Every path inside a copy and at its ports reads within
 0.6 ps of the block alone, so flat timing takes nothing from the margin.
-In run ``eighth_pass`` (release 1.1, ``make signoff`` at commit 6d6d572),
-flat, with the block-alone figures equal within 0.02 ps:
+Flat, with the block-alone figures equal within 0.01 ps:
 
 .. list-table::
    :header-rows: 1
@@ -288,20 +294,24 @@ flat, with the block-alone figures equal within 0.02 ps:
      - Setup at FF
      - Hold at FF
    * - between registers of a copy
-     - +10.3 ps
-     - +19.4 ps
-     - +385.4 ps
-     - +7.9 ps
+     - +13.9 ps
+     - +16.7 ps
+     - +380.1 ps
+     - +8.2 ps
    * - from and to the ports of a copy
-     - +69.8 ps
-     - +17.7 ps
-     - +269.0 ps
-     - +6.8 ps
+     - +61.3 ps
+     - +43.3 ps
+     - +268.2 ps
+     - +12.5 ps
    * - sample-bus hops, worst of three
-     - +435.8 ps
-     - +158.7 ps
-     - +659.1 ps
-     - +56.0 ps
+     - +398.7 ps
+     - +182.3 ps
+     - +645.8 ps
+     - +68.8 ps
+
+In run ``eighth_pass`` (release 1.1) the same paths held +10.3, +19.4,
++385.4 and +7.9 ps between registers, +69.8, +17.7, +269.0 and +6.8 ps at
+the ports, and +435.8, +158.7, +659.1 and +56.0 ps on the hops.
 
 The hops are timed between registers with 5% OCV on both copies' trees, so
 they read less than the Liberty check of the four-leg script, which carries
@@ -336,6 +346,11 @@ The input ports' share follows from their minimum delay of 0 at the mean
 clock arrival against registers clocked up to 30 ps after it, with 5% OCV and
 8 ps of uncertainty.
 
+Release 1.3: the worst hold slack of all paths is +8.16 ps at sign-off,
+port paths included. The final layout carries 4,176 hold buffers (7.8% of
+its cells without fill and taps): input ports' registers 2,159, SRAM inputs
+773, functional register inputs 599, scan inputs 317, mixed 328.
+
 Release 1.1 (run ``eighth_pass``, ``make signoff`` at commit 6d6d572): the
 worst hold slack of all paths is +6.90 ps at sign-off, port paths included.
 The final layout carries 3,877 hold buffers (7.2% of its cells without fill
@@ -359,19 +374,19 @@ the final database:
      - Slack
    * - accumulators, worst of the eight lanes and parts
      - 14 each
-     - +244.9 ps
+     - +206.0 ps
    * - bypass update data into the next-group weight register
      - 128
-     - +70.0 ps
+     - +49.6 ps
    * - bypass update select
      - 129
-     - +61.8 ps
+     - +25.9 ps
    * - sweep capture from the gradient macros
      - 136
-     - +182.2 ps
+     - +159.8 ps
    * - sweep write data into the weight macros
      - 3 macros
-     - +10.8 ps
+     - +14.7 ps
 
 Power
 -----
@@ -402,15 +417,17 @@ row 35.9 um from the nearest contact instead of 18.0 um.
      - VDD
      - VSS
    * - at 24.5, 74.5 and 124.5 um of the copy (sign-off's sources)
-     - 1.51% (10.6 mV)
-     - 1.66% (11.6 mV)
+     - 1.07% (7.5 mV)
+     - 1.14% (8.0 mV)
    * - worst position of one grid over the stack
-     - 2.03% (14.2 mV)
-     - 1.97% (13.8 mV)
+     - 1.41% (9.9 mV)
+     - 1.49% (10.5 mV)
 
 The block therefore meets the 3% limit wherever one 50 um grid falls on the
-stack, with about 1 point to spare. The worst cells lie at the VSS and VDD
-pins of the weight macros near the bottom of the core. The M8 straps stand at
+stack, with about 1.5 points to spare. At the worst position the worst VDD
+cell is an output buffer at the south edge and the worst VSS cell a clock
+leaf buffer at the north edge. Release 1.0 dropped 1.51% and 1.66% at the
+committed bumps and 2.03% and 1.97% at the worst position. The M8 straps stand at
 10.8 um, half the pitch of M7 and M9, because with M8 at 21.6 um the worst
 position dropped 3.58% on VSS (run ``closing``).
 
@@ -419,6 +436,7 @@ TT, against 60.59 mW in release 1.0, because each store macro is clocked
 only in the cycles that access it. Its static drop at the committed bumps
 is 1.27% (VSS) and 1.06% (VDD), and at the worst position of one bump grid
 over the four copies 1.53% (VSS) and 1.39% (VDD) (``ir_worst.sh``).
+Release 1.3 takes 45.06 mW on the same workload.
 
 Release 1.3
 -----------

@@ -447,6 +447,31 @@ The stream port at the core reset (release 1.3)
    of part six come from the bench's own ``plain_output``, and a separate
    run of the model over the same three cases gave the same 36,864 words.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Check (``rutland_jdc_13``, ``make signoff-rutland_jdc_13`` at commit
+       cc3be33 on run ``tenth_pass``)
+     - Result
+   * - Every run of the bench on the patched RTL
+     - 12 of 12 pass
+   * - Line and branch coverage
+     - 100% of 545 lines and 238 branches
+   * - Mutants
+     - 30 of 30 caught, and 20 of 20 in control logic (one more proved
+       equivalent)
+   * - The twelve runs on the synthesized and final netlists of run
+       ``tenth_pass``, each from three random starts and from all ones
+     - 24 of 24 pass
+   * - Equivalence of the final netlist with the synthesized one, and with
+       the RTL
+     - both pass, 6 of 6 items each
+   * - Scan shift simulation of the final netlist
+     - all 24 chains, 4,942 flops, 229-bit pattern, no mismatch
+   * - Four-state reset simulation and ``sram_read_check.sh`` on the
+       patched RTL
+     - both pass
+
 Weaknesses
 ----------
 
