@@ -15,9 +15,14 @@ final database.
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff`` from the final
-database. The LEF abstract, the two Liberty models and the pin order are also
-kept in ``views/``, and sign-off holds the kept copies equal to a fresh build.
+``make handoff-13`` writes every view of release 1.3 into
+``build/handoff_13`` from the final database (``make handoff`` those of
+release 1.1 into ``build/handoff``). The LEF abstract and the pin order are
+also kept in ``views/`` (``rutland_jdc.lef`` and ``pin_order.csv``, the same
+for both releases), with the two Liberty models (``rutland_jdc_13_SS.lib``
+and ``rutland_jdc_13_FF.lib``, and release 1.1's ``rutland_jdc_SS.lib`` and
+``rutland_jdc_FF.lib``), and sign-off holds the kept copies equal to a
+fresh build.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +204,8 @@ Port budgets
 Input hold at the ports is counted with a minimum delay of 0 at the mean
 clock arrival. The hold buffers that this needs are inside the block
 (2,159 of them in front of port registers, 1,980 in release 1.1 and 1,938
-in release 1.0),
-so an input that arrives at or after the mean clock edge needs none at the
-chip.
+in release 1.0), so an input that arrives at or after the mean clock edge
+needs none at the chip.
 
 Scan
 ----
