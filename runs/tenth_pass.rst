@@ -85,3 +85,63 @@ On this layout it gave::
 
 Before the split, the worst path through ``net6380`` held +248.1 ps of
 setup at SS (into the sequencer's ``shifted_word[14]``).
+
+The stage took 3,892 s on 8 threads, nearly all of it the detailed route,
+which revisits the whole block for the 7 nets::
+
+    eco_slew: 4 buffers on 1 nets, 1 spare flops moved, 7 nets routed again, 0 violations
+
+Sign-off
+--------
+
+After ``make handoff-13`` renewed the Liberty models (commit cc3be33; the
+LEF and the pin order stayed equal to release 1.1's), ``make
+signoff-rutland_jdc_13 NUM_CORES=8 SIGNOFF_ARGS=--record`` in the same
+clone at commit cc3be33::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF PASS rutland_jdc_13: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff-rutland_jdc_13: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off
+     - After the slew repair
+   * - worst slew at SS
+     - 355.0 ps (41 pins over)
+     - 310.7 ps
+   * - worst clock slew at TT
+     - 60.38 ps
+     - 36.26 ps
+   * - setup at SS
+     - +14.67 ps
+     - +13.89 ps
+   * - hold at FF
+     - +6.94 ps
+     - +8.16 ps
+   * - port skew at SS
+     - 49.0 ps
+     - 37.7 ps
+   * - clock skew at SS
+     - 78.5 ps
+     - 67.1 ps
+   * - power
+     - 45.06 mW
+     - 45.06 mW
+   * - placed cells
+     - 53,628
+     - 53,632
+
+Every project step passed: the hand-off views, ``four_leg.sh`` (hops
++464.8 ps setup at SS, +104.7 ps hold at FF), ``flat_four.sh`` (flat equals
+alone within 0.01 ps), ``scan_shift.sh`` (24 chains, 4,942 flops),
+``reset_xcheck.sh``, ``sram_read_check.sh``, ``check_floorplan.tcl``
+(utilization 56.8%, SLVT 11.6%, 480 spares, none used),
+``routed_reports.sh`` (accumulators +206.0 ps or more, bypass +49.6 and
++25.9 ps, sweep write data +14.7 ps; macro clock pins 324.8 to 337.9 ps at
+SS inside the registers' 307.7 to 376.8 ps), ``hold_buffers.tcl`` (4,176)
+and ``ir_worst.sh`` (1.49% on VSS, 1.41% on VDD at the worst position).
+The run's figures went into ``runs/signoff.csv`` at commit 5d834ce.
