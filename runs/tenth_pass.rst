@@ -145,3 +145,14 @@ alone within 0.01 ps), ``scan_shift.sh`` (24 chains, 4,942 flops),
 SS inside the registers' 307.7 to 376.8 ps), ``hold_buffers.tcl`` (4,176)
 and ``ir_worst.sh`` (1.49% on VSS, 1.41% on VDD at the worst position).
 The run's figures went into ``runs/signoff.csv`` at commit 5d834ce.
+
+Release run
+-----------
+
+``signoff run signoff/rutland_jdc_13.toml --release -j 6`` in the same
+clone at commit 5d834ce, on the same database, the record check passing all
+17 figures::
+
+    SIGNOFF PASS rutland_jdc_13: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.3 is commit 5d834ce.

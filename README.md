@@ -12,10 +12,10 @@ so the copies stack and pass the bus straight on. The node's software can
 hold the weights of any 192 MHz sub-band while the others keep adapting
 (`CTRL.HOLD`).
 
-![Layout of run eighth_pass](doc/images/layout.png)
+![Layout of run tenth_pass](doc/images/layout.png)
 
-The picture shows the routed layout of run `eighth_pass` (release 1.1),
-made by `make picture` with fill cells hidden: the six store macros in one
+The picture shows the routed layout of run `tenth_pass` (release 1.3),
+made by `make picture BUILD=build/rutland_jdc_13` with fill cells hidden: the six store macros in one
 row on the south edge, mirrored about the centre channel of the update
 sequencer, the pin channels between the pairs, and the datapath in the band
 above them.
@@ -34,8 +34,21 @@ plan, the model, the case generator and the testbench, and `make
 r13-source` writes the patched copy to `build/rutland_jdc_13/source`,
 whose `doc/` holds release 1.3's interface specification and plan. The
 locked testbench and cases stay release 1.1's, and release 1.1 still builds
-from its own sources. **Release 1.3 is not yet signed off**: its layout run
-(`tenth_pass`) is in progress.
+from its own sources. Run `tenth_pass` built it from an empty build folder
+on a clone of commit 356e1b7 with 7 threads, and its first sign-off failed
+on one net over the slew limit and one spare flop's clock slew; the slew
+repair stage (`flow/rutland_jdc/eco_slew.tcl`) fixed both on the routed
+database. `make signoff-rutland_jdc_13 NUM_CORES=8
+SIGNOFF_ARGS=--record` in that clone at commit cc3be33 then gave `SIGNOFF
+PASS rutland_jdc_13: 29 passed` with every project step passing, and
+`signoff run signoff/rutland_jdc_13.toml --release` on the same database at
+commit 5d834ce gave `SIGNOFF PASS rutland_jdc_13: 30 passed`, the record
+check passing all 17 figures. Release 1.3 is commit 5d834ce. Release 1.1 was built again
+beside it from an empty build folder and re-signed: `make
+signoff-rutland_jdc` at commit 56ca3f8 gave `SIGNOFF PASS rutland_jdc: 29
+passed` with every project step passing and its recorded figures unchanged,
+and `signoff run signoff/rutland_jdc.toml --release` at commit 73a4aef gave
+`SIGNOFF PASS rutland_jdc: 30 passed`.
 
 **Release 1.2** was the metal-only form of `HOLD` on release 1.1's routed
 database and was not signed off (one net 6 ps over the slew limit, run
@@ -56,6 +69,42 @@ release commit, on which `signoff run signoff/rutland_jdc.toml --release`
 gave `SIGNOFF PASS rutland_jdc: 30 passed` on the same database. Open: the plan's 30 ps port skew (33.7 ps
 measured) and the count of hold buffers before input registers (review items
 R1 and R5), and mutant 110 (see Open items).
+
+## Release 1.3 targets and results
+
+Every figure is from run `tenth_pass` (`runs/tenth_pass.rst`): the flow on
+a clone of commit 356e1b7 from an empty build folder, the slew repair at
+commit 56ca3f8, and `make signoff-rutland_jdc_13 NUM_CORES=8
+SIGNOFF_ARGS=--record` in the same clone at commit cc3be33, unless a row
+names another run.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Function | the interface specification, bit-exact against the model | 12 of 12 runs on the patched RTL, `+test=hold` and the port's reset checks among them; 24 of 24 on the synthesized and final netlists |
+| The port at the core reset | no bin accepted at the edge at which the reset acts; the bin offered there taken after the clear as bin 0 | part six of `+test=reset_timing` and the continuous check; both failed on release 1.2's RTL |
+| Equivalence | final netlist equal to the synthesized one, and to the RTL | pass and pass |
+| Power | at most 46.0 mW on the bench workload at TT | 45.06 mW (release 1.1: 45.14) |
+| Core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +13.89 ps setup at SS (release 1.1: +10.26), met in both modes at SS, TT and FF |
+| Hold | SS and FF, 8 ps uncertainty; the plan keeps 6 ps on every path | +8.16 ps, port paths included |
+| Flat timing of four copies | plan | flat equals alone within 0.01 ps inside a copy and at its ports; hops +398.7 ps setup at SS, +68.8 ps hold at FF (`flat_four.sh`) |
+| Accumulator loops | single cycle at SS | +206.0 ps or more (`report_loops.tcl`) |
+| Bypass into the next-group weight register | single cycle at SS | +49.6 ps on the update data, +25.9 ps on the select |
+| Sweep write data into the weight macros | single cycle at SS | +14.7 ps |
+| Clocks | a built tree, 60 ps clock slew at TT; port registers within 30 ps of the mean (plan), 50 ps (sign-off) | sign-off passes; latency 314.8 ps, skew 67.1 ps, clock slew 36.3 ps; port skew 37.7 ps, over the plan's 30 ps (Open items) |
+| Macro clock point (plan) | inside the register arrivals | 324.8 to 337.9 ps at SS against registers at 307.7 to 376.8 ps; 191.7 to 198.8 ps at FF against 184.2 to 233.7 ps (`report_clocks.tcl`) |
+| Slew | 320 ps | 310.7 ps worst at SS |
+| Scan | chains of at most 400 flops, within one flop | 22 chains of 212 or 213 on `clk`, 133 and 133 on `axil_clk`, all 4,942 flops; every chain shifts in `scan_shift.sh` |
+| Four copies stacked | the chip places the macro unchanged | pass at a 155.52 um pitch; sample-bus hops +464.8 ps setup at SS, +104.7 ps hold at FF from the views (`four_leg.sh`) |
+| Throughput, latency | 1 bin per cycle, 12 cycles | 1.0, 12 in all twelve runs |
+| Size | about 50,000 placed cells | 53,632 placed cells; 48,631 synthesized; 480 spare cells, none used |
+| Outline, pins | die at most 28,684 um2; release 1.1's abstract | 192.456 x 149.04 um; LEF and pin order equal to release 1.1's byte for byte |
+| Utilization | 54% starting | 56.8% (`check_floorplan.tcl`) |
+| Vt mix | SLVT at most 28% of cells | 11.6% of 58,005 cells |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of 545 lines and 238 branches; 100% and 100% |
+| Static IR drop | 3% per rail | 1.14% on VSS, 1.07% on VDD at the committed bumps; 1.49% and 1.41% at the worst bump-grid position (`ir_worst.sh`) |
+| Routing, DRC, LVS | no violation; no class of error beyond a stock block's | 0 router violations; DRC and LVS pass |
+| Hold buffers | (review item R5) | 4,176: input ports 2,159, SRAM 773, functional 599, scan 317, mixed 328 (`hold_buffers.tcl`) |
+| CI | `.ci/run` on a clean clone, empty HOME | passed at commit cc3be33 with `NUM_CORES=4` beside the sign-off run, empty HOME and environment: 9 steps, the flow through placement 1,217 s and the early run 94 s |
 
 ## Release 1.1
 
@@ -151,6 +200,14 @@ the recorded sign-off run.
 
 ## Closed in release 1.3
 
+- A slew repair stage on the routed block (`make eco-slew`,
+  `flow/rutland_jdc/eco_slew.tcl`) after the timing ECO: it split the one
+  net over 320 ps in run `tenth_pass` (355 ps on 41 loads of the
+  sequencer's `phase[2]`) with four buffers placed in the fill, and moved a
+  spare flop left on a branch net of the clock tree (60.38 ps of clock slew
+  at TT) to a leaf, routing only the 7 nets that changed. It leaves release
+  1.1's layout as it is.
+
 - The stream port at the core reset: `s_bin_tready` falls at the edge at
   which `rst_n` is sampled low, straight from the pin, so that no bin is
   accepted at the edge at which the reset acts (interface specification,
@@ -224,29 +281,38 @@ the recorded sign-off run.
 
 ## Open items
 
-- Release 1.3 is not yet signed off: run `tenth_pass` (its layout) and the
-  sign-off runs of both configurations on this machine are in progress.
-- R1, port skew: 33.7 ps at sign-off in run `eighth_pass`, over the plan's
-  30 ps (sign-off's 50 ps passes). The sample bus's south leaves, where
-  chain 0 ends, come out of the tree about 34 ps after the mean with no
-  nearer leaf within 20 um. Buffers of their own for groups of late port
-  leaves brought them to 27.5 ps in the placement estimate (trial
-  `port_leaves_trial`), but their routed clock wires broke hold (run
-  `ninth_pass`, 159 endpoints under target, worst -9.7 ps in the ECO's
-  view), and that form was taken back.
-- R5, hold buffers before input registers: 1,980 in run `eighth_pass`
-  (1,938 in release 1.0). The same grouped buffers, which moved 14 input
-  leaves ahead of the mean, are what failed hold once routed.
+- R1, port skew: 37.7 ps at SS in run `tenth_pass` (release 1.3, an input
+  register of the stream port) and 33.7 ps in run `eighth_pass` (release
+  1.1), over the plan's 30 ps (sign-off's 50 ps passes). The first sign-off
+  of `tenth_pass`, before the slew repair, read 49.0 ps on the sample bus's
+  second stage. Buffers of their own for
+  groups of late port leaves brought them to 27.5 ps in the placement
+  estimate (trial `port_leaves_trial`), but their routed clock wires broke
+  hold (run `ninth_pass`, 159 endpoints under target, worst -9.7 ps in the
+  ECO's view), and that form was taken back.
+- R5, hold buffers before input registers: 2,159 in run `tenth_pass`
+  (1,980 in release 1.1, 1,938 in release 1.0). The grouped buffers, which
+  moved 14 input leaves ahead of the mean, are what failed hold once routed.
 - Mutant 110 (`read_go` stuck at 1 in the sweep enable of one gradient
   store) survives: it adds reads that no port shows and changes power only,
   and the testbench is fixed (verification plan, Weaknesses).
 - The ECO stage repairs by Vt swaps and reroutes only nets whose clock pins
-  moved. The sequencer's `clear_address[6]` lands on a branch net in every
-  tree so far, and the ECO route stops on an untouched pin (DRT-1231) and
-  needs a second run from the database: about 75 minutes of the flow.
-- Two scan-in port paths hold +0.28 ps in the ECO's own view, which leaves
-  the scan enable free, with no cell left to slow; sign-off reads +6.90 ps
-  or better on every path.
+  moved. In release 1.1 the sequencer's `clear_address[6]` lands on a
+  branch net and the ECO route stops on an untouched pin (DRT-1231) and
+  needs a second run from the database, about 100 minutes of the flow on
+  this machine; release 1.3's tree left no register on a branch net.
+- Paths that the ECO's own view reads under 8 ps of hold with no cell left
+  to slow: two scan-in port paths at +0.28 ps in release 1.1 (the view
+  leaves the scan enable free) and two bits of the sample bus's second
+  stage in release 1.3. Sign-off reads +6.90 ps and +8.16 ps or better on
+  every path.
+- The slew repair (`eco_slew.tcl`) splits only nets over sign-off's 320 ps,
+  with no margin of its own, because its extraction reads the same slews as
+  sign-off's; the worst load left in release 1.3 reads 310.7 ps at SS.
+- A comment in `rtl/jdc_equalizer.v` still calls the equalizer's product
+  Q5.27, where the interface specification now gives Q6.27 (the RTL's
+  33-bit product holds Q6.27). Any byte changed in the RTL restarts both
+  layouts, so it is left for the next RTL change.
 - Weaknesses listed in the verification plan.
 
 ## Documents
@@ -288,9 +354,12 @@ when a patch does not apply), runs the patched model's self-checks, and runs
 `signoff run signoff/rutland_jdc_13.toml --only
 lock,design,bench,coverage,mutants` on the copy. The bench, coverage, mutant
 and store read runs of both configurations go beside the flow in two groups of
-three eighths of its threads. `.ci/run` calls it. Its last pass on a clean clone, at commit f4c068d
-with release 1.2's group in place of release 1.3's, took 1,227 s (nine
-steps) on its default 8 threads with an empty HOME and environment.
+three eighths of its threads. `.ci/run` calls it. On a clean clone at commit cc3be33 with an empty HOME
+and environment and `NUM_CORES=4`, beside a sign-off run on 8 threads, it
+passed all nine steps: the flow through placement took 1,217 s and the
+early run 94 s, and the side groups (684 s and 39 s; 28 s, 1 s and 692 s)
+finished within them. At commit f4c068d, with release 1.2's group in place
+of release 1.3's, it passed in 1,227 s on its default 8 threads.
 
 `make signoff` builds release 1.1 and release 1.3 through the ECO stage,
 with the hand-off views of both, and runs for each configuration
@@ -313,7 +382,7 @@ Release 1.3's own targets: `make r13-source` (the patched copy), `make r13`
 `make handoff-13`. The stage targets below take `BUILD=build/rutland_jdc_13`
 and `RTL=` the copy's files the same way. Other targets: `make synth`, `make floorplan`, `make
 global-place`, `make place`, `make cts`, `make global-route`, `make route`,
-`make final`, `make eco`, `make handoff`, `make four-leg`, `make
+`make final`, `make eco`, `make eco-slew`, `make handoff`, `make four-leg`, `make
 flat-four`, `make ir-worst` and `make picture`. `TAPS` (default 2) and
 `NUM_CORES` (default 8) can be set on the command line, and layouts repeat
 exactly only at the same `NUM_CORES`. The reference model writes the test
