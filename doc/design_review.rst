@@ -378,13 +378,15 @@ release 1.2.
        function after release, even one that the spare cells could carry,
        needed a new layout.
      - medium
-     - ``flow/rutland_jdc/eco_hold.tcl`` finds the spares and the points of
-       a change by query, rewires them, and routes only the nets that
-       changed (incremental global route, detailed route with the DRT-1231
-       rerun), as a stage of its own (``make eco1``) with its own sign-off
-       configuration. Release 1.2's ``HOLD`` is made so.
-     - runs ``hold_eco_1`` to ``hold_eco_4``, sign-off of
-       ``rutland_jdc_eco1`` (not signed off, one net over the slew limit)
+     - ``eco/release_1_2/eco_hold.tcl`` (run by ``make eco1`` at commit
+       55eed53) finds the spares and the points of a change by query,
+       rewires them, and routes only the nets that changed (incremental
+       global route, detailed route with the DRT-1231 rerun), with its own
+       sign-off configuration. Release 1.2's ``HOLD`` was made so; release
+       1.3 carries it in a layout of its own. ``eco_slew.tcl`` places new
+       buffers in the fill of the routed block the same way.
+     - runs ``hold_eco_1`` to ``hold_eco_4`` (release 1.2, not signed off,
+       one net over the slew limit), ``tenth_pass``
 
 Review of the HOLD change
 -------------------------
