@@ -454,8 +454,10 @@ their order equal release 1.1's byte for byte, so a chip built on release
 1.1's LEF and pin order takes release 1.3 with its own timing views
 (``views/rutland_jdc_13_SS.lib`` and ``_FF.lib``), netlist, parasitics and
 GDS from ``make handoff-13`` (``build/handoff_13``). Its 480 spare cells
-stand in the same 40 clusters and none is used. The nine flops of ``HOLD``
-are ordinary scan flops on the chains.
+stand in 40 clusters placed by the same rules, and none is used; the spare
+flop of cluster 12 was moved from a branch net of the ``clk`` tree to a
+leaf by the slew repair. The nine flops of ``HOLD`` are ordinary scan flops
+on the chains.
 
 
 The directed test of back-to-back updates to one group and of sweep writes
