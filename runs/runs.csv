@@ -78,3 +78,4 @@ tenth_pass,3d5c10a,2,slew repair,53632,,,,,,,0,"eco_slew.tcl with a 290 ps targe
 tenth_pass,56ca3f8,2,slew repair,53632,,,,,,,0,"eco_slew.tcl at sign-off's 320 ps: 4 BUFx4f on net6380, spare_12_sdfh_1 to a leaf, 7 nets routed again in 3,892 s, 0 violations"
 tenth_pass,cc3be33,2,sign-off,53632,6924,56.8,13.89,0,8.16,0,0,"SIGNOFF PASS, 29 passed, every project step passed; power 45.06 mW; port skew 37.7 ps; clock slew 36.3 ps; worst slew 310.7 ps; 4,176 hold buffers (input ports 2,159)"
 tenth_pass,5d834ce,2,release,53632,6924,56.8,13.89,0,8.16,0,0,"signoff run signoff/rutland_jdc_13.toml --release: SIGNOFF PASS, 30 passed incl. record (17 figures); release 1.3"
+ci_0257f55,0257f55,2,CI,,,,,,,,,".ci/run on a clean clone with an empty HOME and environment on 8 threads: 9 passed in 1,209 s (flow 1,099 s)"

@@ -104,7 +104,7 @@ names another run.
 | Static IR drop | 3% per rail | 1.14% on VSS, 1.07% on VDD at the committed bumps; 1.49% and 1.41% at the worst bump-grid position (`ir_worst.sh`) |
 | Routing, DRC, LVS | no violation; no class of error beyond a stock block's | 0 router violations; DRC and LVS pass |
 | Hold buffers | (review item R5) | 4,176: input ports 2,159, SRAM 773, functional 599, scan 317, mixed 328 (`hold_buffers.tcl`) |
-| CI | `.ci/run` on a clean clone, empty HOME | passed at commit cc3be33 with `NUM_CORES=4` beside the sign-off run, empty HOME and environment: 9 steps, the flow through placement 1,217 s and the early run 94 s |
+| CI | `.ci/run` on a clean clone, empty HOME | passed at commit 0257f55 on 8 threads, empty HOME and environment: 9 steps in 1,209 s |
 
 ## Release 1.1
 
@@ -354,9 +354,12 @@ when a patch does not apply), runs the patched model's self-checks, and runs
 `signoff run signoff/rutland_jdc_13.toml --only
 lock,design,bench,coverage,mutants` on the copy. The bench, coverage, mutant
 and store read runs of both configurations go beside the flow in two groups of
-three eighths of its threads. `.ci/run` calls it. On a clean clone at commit cc3be33 with an empty HOME
-and environment and `NUM_CORES=4`, beside a sign-off run on 8 threads, it
-passed all nine steps: the flow through placement took 1,217 s and the
+three eighths of its threads. `.ci/run` calls it. On a clean clone at commit 0257f55 with an empty HOME
+and environment, on its default 8 threads with the machine otherwise idle,
+it passed all nine steps in 1,209 s (the flow through placement 1,099 s,
+the early run 96 s, the side groups 324 s and 37 s; 28 s, 1 s and 309 s
+beside them). At commit cc3be33 with `NUM_CORES=4`, beside a sign-off run
+on 8 threads, it passed all nine steps: the flow through placement took 1,217 s and the
 early run 94 s, and the side groups (684 s and 39 s; 28 s, 1 s and 692 s)
 finished within them. At commit f4c068d, with release 1.2's group in place
 of release 1.3's, it passed in 1,227 s on its default 8 threads.
